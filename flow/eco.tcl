@@ -3,11 +3,21 @@ read_db $::env(FLOW_DIR)/5_2_route.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/checks.tcl
 
+source flow/net_names.tcl
+
 set_dont_use $excluded_cells
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
-read_spef -corner slow $::env(FLOW_DIR)/5_2_route.spef
-read_spef -corner fast $::env(FLOW_DIR)/5_2_route.spef
+
+# The routed database is extracted afresh after the clock nets that share a
+# name with their buffer are renamed: 5_2_route.spef, written before the
+# rename, leaves those nets without wires when it is read (flow/net_names.tcl).
+rename_nets_named_as_instances
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+read_spef -corner slow $::env(FLOW_DIR)/5_3_eco_start.spef
+read_spef -corner fast $::env(FLOW_DIR)/5_3_eco_start.spef
 report_wns -max
 report_tns -max
 report_wns -min
@@ -146,7 +156,6 @@ if {$markers != 0} {
 }
 write_db $::env(FLOW_DIR)/5_3_eco.odb
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner slow $::env(FLOW_DIR)/5_3_eco.spef

@@ -2,6 +2,11 @@ source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/$::env(FLOW_FINISH_SOURCE).odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/checks.tcl
+source flow/net_names.tcl
+
+# a database from the ECO has its nets renamed already; one taken straight
+# from the detailed route (FLOW_ECO=0) gets them renamed here
+rename_nets_named_as_instances
 
 # Only plain fillers of both Vt go in, because decap cells placed after
 # routing can break spacing to the wires.

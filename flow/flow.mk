@@ -166,7 +166,7 @@ route: $(FLOW_DIR)/reports/5_1_global_route_shift.rpt $(FLOW_DIR)/reports/5_2_ro
 
 # last hold and setup repair on the routed database, with an incremental route
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_2_route.odb flow-force
-	$(call flow_key,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_tree.tcl flow/stage_report.tcl \
+	$(call flow_key,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/net_names.tcl flow/clock_tree.tcl flow/stage_report.tcl \
 		flow/checks.tcl flow/libraries.tcl constraints/*.sdc,$(ROUTE_ENV))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.key
@@ -186,7 +186,7 @@ FLOW_ECO ?= 1
 FINISH_SOURCE = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route)
 
 $(FLOW_DIR)/finish.key: $(FLOW_DIR)/$(FINISH_SOURCE).odb flow-force
-	$(call flow_key,$(FLOW_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl flow/clock_tree.tcl flow/stage_report.tcl \
+	$(call flow_key,$(FLOW_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl flow/net_names.tcl flow/clock_tree.tcl flow/stage_report.tcl \
 		flow/checks.tcl flow/libraries.tcl constraints/*.sdc,$(ROUTE_ENV) $(FLOW_LEFS) $(FLOW_GDS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.key
