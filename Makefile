@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG = signoff/cxl_arbmux.toml
 SIGNOFF_DIR    = build/signoff
+# cores for the whole run of make signoff
+SIGNOFF_JOBS  ?= 8
 
 .PHONY: all ci signoff function-ci bench mutants own-checks own-checks-fail sim-occ sim-four-state model-selftest
 
@@ -50,7 +52,7 @@ own-checks-fail:
 signoff: gds flow-picture-routed
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j 8 --record > $(SIGNOFF_DIR)/full.log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/full.log 2>&1 & run=$$!; \
 	$(MAKE) check-clock-tree CLOCK_TREE_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) check-final check-slvt-fail || status=1; \
 	$(MAKE) sim-scan-shift sim-scan-shift-fail NETLIST=$(FLOW_DIR)/6_final.v || status=1; \

@@ -9,13 +9,11 @@ set_dont_use $excluded_cells
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 
-# The routed database is extracted afresh after the clock nets that share a
-# name with their buffer are renamed: 5_2_route.spef, written before the
-# rename, leaves those nets without wires when it is read (flow/net_names.tcl).
+# The clock nets that share a name with their buffer are renamed, and the
+# parasitics are those that flow/eco_extract.tcl extracted from the routed
+# database with the same names: 5_2_route.spef, written before the rename,
+# leaves those nets without wires when it is read (flow/net_names.tcl).
 rename_nets_named_as_instances
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_3_eco_start.spef
 read_spef -corner slow $::env(FLOW_DIR)/5_3_eco_start.spef
 read_spef -corner fast $::env(FLOW_DIR)/5_3_eco_start.spef
 report_wns -max
@@ -156,6 +154,7 @@ if {$markers != 0} {
 }
 write_db $::env(FLOW_DIR)/5_3_eco.odb
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner slow $::env(FLOW_DIR)/5_3_eco.spef

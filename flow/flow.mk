@@ -166,10 +166,11 @@ route: $(FLOW_DIR)/reports/5_1_global_route_shift.rpt $(FLOW_DIR)/reports/5_2_ro
 
 # last hold and setup repair on the routed database, with an incremental route
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_2_route.odb flow-force
-	$(call flow_key,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/net_names.tcl flow/clock_tree.tcl flow/stage_report.tcl \
+	$(call flow_key,$(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_extract.tcl flow/net_names.tcl flow/clock_tree.tcl flow/stage_report.tcl \
 		flow/checks.tcl flow/libraries.tcl constraints/*.sdc,$(ROUTE_ENV))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.key
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_3_eco_extract.log flow/eco_extract.tcl
 	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
 
 $(FLOW_DIR)/reports/5_3_eco_shift.rpt: $(FLOW_DIR)/5_3_eco.odb flow/mode_report.tcl
