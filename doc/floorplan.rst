@@ -379,11 +379,12 @@ propagated before the parasitics are estimated, because clock nets estimated
 while their clock is still ideal carry no wire. The SDC is read with
 ``clock_tree_built`` set, so that the port delays count from the mean arrival of
 the built tree, and setup is repaired at SS and hold at FF. Hold is repaired
-with a margin of 20 ps, because routing took 18 ps from hold in ``route_2``.
+with a margin of 15 ps, which covers most of the 18 ps that routing took from
+hold in ``route_2``.
 Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells,
 which the platform otherwise keeps out, because each scan hop from ``QN``
 straight to ``SI`` needs about one and a plain buffer gives a third of their
-delay. Hold buffers are capped at 15% of the instances. After global routing
+delay. Hold buffers are capped at 20% of the instances. After global routing
 only setup and slew are repaired, and the last hold and setup misses are
 repaired on the routed database with extracted parasitics (``flow/eco.tcl``).
 
@@ -560,10 +561,14 @@ which reads the database of the stage before it and writes its own under
      - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
      - ``5_1_global_route.odb``, ``5_2_route.odb``
      - Global route (stops on overflow), repair on routed parasitics, detailed route, extraction
+   * - ``eco``
+     - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/net_names.tcl``
+     - ``5_3_eco.odb``
+     - Clock nets that share a name with their buffer renamed, extraction in a session of its own (extraction drops the router's patches from the wires in memory), hold and setup repair, incremental global and detailed route, rerouting of the nets that a marker or a pin without access names, until no marker is left
    * - ``gds``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.gds``
-     - Filler cells, final database and DEF, extraction, GDS by KLayout
+     - Nets renamed as in ``eco`` (for ``FLOW_ECO=0``), filler cells, final database and DEF, extraction, GDS by KLayout
    * - ``flow-ci``
      - ``scripts/check_floorplan.tcl``
      -

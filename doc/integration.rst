@@ -60,13 +60,14 @@ chip's grid should drop onto every strap from M8.
 
 The specification's static IR-drop limit is 2% of the supply on each rail.
 The drop of the chip's grid and that of the block's own grid add, so the two
-share this limit. In the last whole sign-off run (``signoff_1``) the block's
-own drop, with ideal supplies at its M7 pins and 166.3 mW on the workload at
-1.0 GHz, was 2.42% on ``VDD`` and 2.23% on ``VSS``, at the elastic-buffer SRAMs
-in the south band. That is more than the whole limit. The refined grid of run
-``ir_1`` reads 1.41% and 1.35% on the same routed design, which would leave
-about 0.6% of the supply to the chip's grid, but it has not yet been through
-placement and routing, so the block's share is still open.
+share this limit. With ideal supplies at its M7 pins and the workload of
+sign-off's power check at 1.0 GHz, the block's own drop on the routed design
+of the current flow is 1.43% on ``VDD`` and 1.63% on ``VSS`` (run ``checks_1``,
+sign-off's ir check on the routed database of ``route_4`` before the ECO;
+not yet measured on the final database). That leaves about 0.37% of the
+supply on ``VSS`` and 0.57% on ``VDD`` to the chip's grid. The previous grid
+read 2.42% and 2.23% (``signoff_1``), at the elastic-buffer SRAMs in the
+south band, which now have M5 straps of their own.
 
 Clocks
 ------

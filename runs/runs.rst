@@ -169,3 +169,27 @@ routing.
      - 0
      - 330 (stopped)
      - 63,693 cells, 55.3%
+   * - :doc:`route_4`
+     - whole flow from the floorplan with the grid of ir_1, the spacing-only trunk rule and clocks on M5 to M7: global route without overflow, detailed route with no marker; the detailed route's SPEF misread the tree's nets (named as their buffers), found and fixed
+     - +32.9 ps misread, +16.8 ps re-extracted
+     - 0
+     - -8.2 ps re-extracted
+     - 0
+     - 0
+     - 63,700 cells, 55.3%
+   * - :doc:`eco_2`
+     - ECO on route_4: 28 hold buffers; second attempt stopped at 1,049,588 violations (extraction in the same session), third attempt with extraction in its own session was still routing when the pass ended
+     -
+     -
+     - +2.0 ps before its route
+     -
+     - 74 at its first route, not finished
+     - 63,728 cells
+   * - :doc:`checks_1`
+     - sign-off's clocks, electrical and ir checks and the own clock-tree check on route_4's routed database without the ECO
+     - +16.8 ps
+     - 0
+     - -0.4 ps (sign-off's)
+     -
+     -
+     - IR 1.43% VDD, 1.63% VSS; lclk 260.3 to 313.0 ps, skew 52.7 ps

@@ -11,26 +11,26 @@ closed in functional, scan shift and at-speed capture modes.
 
 ![routed layout](runs/layout_routed.png)
 
-The routed layout of the previous flow (run `route_2`), clock cells in red. The placement with the new clock tree (run `cts_4`) is in `runs/layout_cts.png`.
+The routed layout of the new flow before the ECO (run `route_4`, scripts of
+commit 7f5d547), clock cells in red.
 
-**Status: not signed off.** The last whole `signoff run` (run `signoff_1`,
-verdict FAIL) judged the routed database of the previous flow (commit
-ec391ee). Since then the lclk tree has been rebuilt by hand (run `cts_4`),
-each clock port keeps one buffer, every tied pin has a tie cell of its own,
-hold is repaired with a 15 ps margin at the tree, the ECO stage reroutes the
-nets that the router names in a marker, the supply grid has been changed
-over the elastic-buffer SRAMs (run `ir_1`), a race in the bench's reset test
-has been removed (run `gatesim_reset`), and the hand-off views, the
-clock-controller simulation with routed delays and the integration notes have
-been added (runs `views_1` and `occ_sim`). The new tree has been judged at the
-tree and after global routing. Its first detailed route (run `route_3`)
-stalled at 330 markers, all but a few of them on the double-width trunk nets.
-The trunk now keeps the default width at twice the spacing, and clocks are
-routed on M5 to M7, which a global route of the same database accepted with
-lclk at 289.7 to 344.2 ps. The detailed route, the ECO, the final database and
-a whole `signoff run` with `--record` on the new flow have not been made yet,
-so most figures below still come from `signoff_1`, and each row names its run.
-The RTL is frozen as of commit 0fdf3a9.
+**Status: not signed off.** The new flow (hand-built lclk tree of `cts_4`,
+the supply grid of `ir_1`, the spacing-only trunk rule, clocks on M5 to M7)
+has been built from the floorplan and routed with no router marker (run
+`route_4`). Its routed database, finished without the ECO, has been judged by
+`signoff run --only clocks,electrical,ir` (run `checks_1`) and by
+`scripts/check_clock_tree.tcl`: IR drop (1.43% VDD, 1.63% VSS), the port
+buffers and the specification's 350 ps and 80 ps (lclk 260.3 to 313.0 ps,
+skew 52.7 ps at SS) now pass; hold misses by 0.4 ps at FF before the ECO and
+11 pins are still over the slew limit. The detailed route's parasitics were
+at first misread, because the tree's nets share their names with their
+buffers; the ECO and the finishing stage now rename them (commit 7f5d547),
+and the ECO extracts in a session of its own (commit 5fc6137). The ECO (run
+`eco_2`, 28 hold buffers) had not finished its route when this pass ended, so
+no final database of the new flow, no whole `signoff run` with `--record`
+and no run of the own scripts on a final netlist of the new flow exists yet;
+rows below that name `signoff_1` or `route_2` still describe the previous
+flow. The RTL is frozen as of commit 0fdf3a9.
 
 ## Targets and results
 
@@ -40,15 +40,15 @@ The RTL is frozen as of commit 0fdf3a9.
 | Receive throughput | 64.0 GB/s | 64.00 GB/s | bench `workload`, commit e897c57; again with the bench of `gatesim_reset`, commit 5b45909 |
 | Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
 | Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
-| Setup at SS, 1.0 GHz | slack at least 0 in every mode | +2.2 ps in func, shift and capture at SS, TT and FF (previous flow); +7.0 ps after global route of the new flow with the current routing rules, in the flow's constraints | `signoff_1`, commit ec391ee; `route_3`, global route with the scripts of commit 8266ffe |
-| Hold at FF and TT | slack at least 0 in every mode | -13.5 ps at FF and -5.5 ps at TT (previous flow); +6.9 ps at the tree and -10.0 ps after global route of the new flow, before the ECO; open | `signoff_1`, commit ec391ee; `cts_4`, commit cd5f2d8; `route_3`, scripts of commit 8266ffe |
-| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | new tree: lclk 286.1 to 340.0 ps (skew 54.0 ps) at SS at the tree, 289.7 to 344.2 ps (skew 54.4 ps) on global-route parasitics with the current routing rules; rxclk 302.8 to 329.4 ps at the tree; 12 of 12 trees pass in func, shift and capture at SS and FF at the tree. Not yet measured after detailed routing | `scripts/check_clock_tree.tcl` on `4_cts.odb` of `cts_4`, commit cd5f2d8; `route_3`, scripts of commit 8266ffe; the routed database of the previous flow read 423.0 ps and 113.5 ps (`route_2`) |
+| Setup at SS, 1.0 GHz | slack at least 0 in every mode | +16.8 ps in func and capture at SS, +131.8 ps at TT, +185.0 ps at FF, +803 ps in shift, on the routed database of the new flow before the ECO | `checks_1`, sign-off's timing on the database of `route_4` (scripts of commit 7f5d547) |
+| Hold at FF and TT | slack at least 0 in every mode | -0.4 ps at FF in func and capture and -1.2 ps in shift (one endpoint each), at least +6.8 ps at TT, before the ECO; the ECO's 28 hold buffers (+2.0 ps at FF in the flow's constraints) are not yet routed; open | `checks_1` on the database of `route_4`; `eco_2`, commit 5fc6137 |
+| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 260.3 to 313.0 ps (skew 52.7 ps) at SS and 172.5 to 209.9 ps (37.4 ps) at FF, rxclk 295.1 to 311.4 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture, on the routed database of the new flow before the ECO | `scripts/check_clock_tree.tcl` on the database of `route_4`, finished without the ECO (`checks_1`), scripts of commit 7f5d547 |
 | Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2), core 290.52 x 145.26 um | floorplan of the frozen RTL, `cts_2`, commit 94f3215 |
 | Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells), 63,688 with the clock trees and 11,796 hold buffers | placement of commit e3045e0 and `cts_4`, commit cd5f2d8 |
 | Utilization | starts at 50% | 51.6% after placement, 55.3% of the core after the tree | placement of commit e3045e0, `cts_4`, commit cd5f2d8 |
 | SLVT share | at most 28% | 4.1% of 58,266 cells (previous flow) | `make check-final` on the final database of commit ec391ee |
 | Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes `make check-final` on the final database (previous flow) | `make check-final` on the final database of commit ec391ee |
-| Static IR drop | 2% per rail | 2.42% on VDD and 2.23% on VSS with the previous grid; 1.41% and 1.35% with the new grid on the same routed design; open until the new grid is routed | `signoff_1`, commit ec391ee; `ir_1`, grid of commit 6e5b037 |
+| Static IR drop | 2% per rail | 1.43% on VDD and 1.63% on VSS | `checks_1`, sign-off's ir check on the routed database of `route_4` before the ECO |
 | DRC and LVS | clean | DRC clean, LVS clean, no router marker (previous flow) | `signoff_1`, commit ec391ee |
 | Power on the workload | reported | 166.3 mW at 1.0 GHz (previous flow) | `signoff_1`, commit ec391ee |
 | Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist (previous flow) | `scripts/sim_scan_shift.sh` on the final netlist of commit ec391ee |
@@ -60,14 +60,17 @@ The RTL is frozen as of commit 0fdf3a9.
 
 Closed: throughput and both latency bounds, the bench on both netlists,
 coverage, mutants, the outline, the clock-controller simulation (RTL, and
-final netlist at zero delay and with routed SS and FF delays), the hand-off
-views and their check, and, on the previous flow's routed database, DRC, LVS,
-routing, equivalence and setup. The new clock tree meets the specification's
-350 ps and 80 ps at the tree and after global routing. Open, each in
-`signoff/pending` with its run: hold (the new flow's ECO has not run), the
-clock figures after detailed routing, IR drop until the new grid is routed,
-the electrical rules and port buffers on a routed database of the new flow,
-and the whole run with `--record` that writes `runs/signoff.csv`.
+final netlist at zero delay and with routed SS and FF delays, previous flow),
+the hand-off views and their check (previous flow), DRC, LVS, routing and
+equivalence on the previous flow's routed database, and, on the new flow's
+routed database before the ECO (`checks_1`), setup in every mode at every
+corner, IR drop, the clock-port buffers and the specification's clock skew
+and insertion delay. Open, each in `signoff/pending` with its run: hold
+(0.4 ps at FF before the ECO, whose route had not finished), slew at 11 pins
+at SS and 20 at FF (the ECO does not yet repair slew), sign-off's `clocks`
+check on the new flow (its run was stopped unfinished), and the whole run with
+`--record` that writes `runs/signoff.csv`. The next pass finishes the ECO
+with slew repair, builds the final database and runs `make signoff`.
 
 ## Use
 
