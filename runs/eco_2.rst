@@ -44,3 +44,18 @@ cell::
    eco: u_flit_builder.build_data\[302\]$_DFF_P_/SE has no access point, rerouting net6828
 
 and the stage routed again with that net's wires removed.
+
+The second detailed route ran its first pass (293 violations) and one
+iteration (down to 227) and then stopped on another pin without an access
+point, again on a register of the flit builder beside the new cells::
+
+   [ERROR DRT-1231] Pin u_flit_builder.build_data\[92\]$_DFF_P_/SI does not have access point
+   eco: u_flit_builder.build_data\[92\]$_DFF_P_/SI has no access point, rerouting _01291_
+
+Each attempt costs about 30 minutes, most of it in the pin access and the
+first pass over the whole die, and the stage was stopped there when this pass
+ended, with no ``5_3_eco.odb``. Two changes are open for the next run of
+the stage: ``repair_design`` on the extracted wires (the slew misses of
+``checks_1``), and destroying, before the first route, the wires of every net
+with a pin on a cell next to a new or resized one, so that the router does
+not stop on one pin at a time.

@@ -178,12 +178,12 @@ routing.
      - 0
      - 63,700 cells, 55.3%
    * - :doc:`eco_2`
-     - ECO on route_4: 28 hold buffers; second attempt stopped at 1,049,588 violations (extraction in the same session), third attempt with extraction in its own session was still routing when the pass ended
+     - ECO on route_4: 28 hold buffers; second attempt stopped at 1,049,588 violations (extraction in the same session), third attempt with extraction in its own session started from 74 violations and stopped twice on a pin without access (DRT-1231); stopped with no database
      -
      -
      - +2.0 ps before its route
      -
-     - 74 at its first route, not finished
+     - 74, then 293 and 227, stopped
      - 63,728 cells
    * - :doc:`checks_1`
      - sign-off's clocks, electrical and ir checks and the own clock-tree check on route_4's routed database without the ECO
