@@ -26,7 +26,8 @@ skew 52.7 ps at SS) now pass; hold misses by 0.4 ps at FF before the ECO and
 at first misread, because the tree's nets share their names with their
 buffers; the ECO and the finishing stage now rename them (commit 7f5d547),
 and the ECO extracts in a session of its own (commit 5fc6137). The ECO (run
-`eco_2`, 28 hold buffers) had not finished its route when this pass ended, so
+`eco_2`, 28 hold buffers) stopped twice in its route on a pin without access
+point and was then stopped with no database, so
 no final database of the new flow, no whole `signoff run` with `--record`
 and no run of the own scripts on a final netlist of the new flow exists yet;
 rows below that name `signoff_1` or `route_2` still describe the previous
@@ -41,14 +42,14 @@ flow. The RTL is frozen as of commit 0fdf3a9.
 | Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
 | Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
 | Setup at SS, 1.0 GHz | slack at least 0 in every mode | +16.8 ps in func and capture at SS, +131.8 ps at TT, +185.0 ps at FF, +803 ps in shift, on the routed database of the new flow before the ECO | `checks_1`, sign-off's timing on the database of `route_4` (scripts of commit 7f5d547) |
-| Hold at FF and TT | slack at least 0 in every mode | -0.4 ps at FF in func and capture and -1.2 ps in shift (one endpoint each), at least +6.8 ps at TT, before the ECO; the ECO's 28 hold buffers (+2.0 ps at FF in the flow's constraints) are not yet routed; open | `checks_1` on the database of `route_4`; `eco_2`, commit 5fc6137 |
+| Hold at FF and TT | slack at least 0 in every mode | -0.4 ps at FF in func and capture and -1.2 ps in shift (one endpoint each), at least +6.8 ps at TT, before the ECO; the ECO's 28 hold buffers (+2.0 ps at FF in the flow's constraints) are not yet routed; open | `checks_1` on the database of `route_4` (scripts of commit 7f5d547); `eco_2`, commit 5fc6137 |
 | Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 260.3 to 313.0 ps (skew 52.7 ps) at SS and 172.5 to 209.9 ps (37.4 ps) at FF, rxclk 295.1 to 311.4 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture, on the routed database of the new flow before the ECO | `scripts/check_clock_tree.tcl` on the database of `route_4`, finished without the ECO (`checks_1`), scripts of commit 7f5d547 |
 | Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2), core 290.52 x 145.26 um | floorplan of the frozen RTL, `cts_2`, commit 94f3215 |
 | Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells), 63,688 with the clock trees and 11,796 hold buffers | placement of commit e3045e0 and `cts_4`, commit cd5f2d8 |
 | Utilization | starts at 50% | 51.6% after placement, 55.3% of the core after the tree | placement of commit e3045e0, `cts_4`, commit cd5f2d8 |
 | SLVT share | at most 28% | 4.1% of 58,266 cells (previous flow) | `make check-final` on the final database of commit ec391ee |
 | Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes `make check-final` on the final database (previous flow) | `make check-final` on the final database of commit ec391ee |
-| Static IR drop | 2% per rail | 1.43% on VDD and 1.63% on VSS | `checks_1`, sign-off's ir check on the routed database of `route_4` before the ECO |
+| Static IR drop | 2% per rail | 1.43% on VDD and 1.63% on VSS | `checks_1`, sign-off's ir check on the routed database of `route_4` before the ECO (grid of commit 6e5b037, scripts of commit 7f5d547) |
 | DRC and LVS | clean | DRC clean, LVS clean, no router marker (previous flow) | `signoff_1`, commit ec391ee |
 | Power on the workload | reported | 166.3 mW at 1.0 GHz (previous flow) | `signoff_1`, commit ec391ee |
 | Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist (previous flow) | `scripts/sim_scan_shift.sh` on the final netlist of commit ec391ee |
