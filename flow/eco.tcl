@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M5-$::env(FLOW_MAX_LAYER)
 global_route -start_incremental
+# Slew and capacitance on the extracted wires first: the tree and global
+# route repair them on estimates, and checks_1 read 11 pins over the limit at
+# SS on the routed database (three pass-through first-stage inputs at up to
+# 354.6 ps against 320 ps).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 3 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -51,10 +56,48 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# New and resized cells are legalised one site clear of their neighbours:
+# abutting a register, a new cell changed the register's pin-access pattern,
+# and the router stopped on that register's pin (DRT-1231, eco_2).
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# The nets of every changed cell, and of every cell in the same row within
+# two microns of one, lose their wires before the first route: the router
+# recomputes the pin access of those neighbours, and a pin whose old wire
+# no longer meets its new access point stops the route (DRT-1231).
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry xmin xmax other
+        if {$xmax >= $x0 && $xmin <= $x1} {
+            dict set neighbours [$other getName] $other
+        }
     }
 }
 set nets {}
@@ -66,12 +109,23 @@ foreach inst $changed {
         }
     }
 }
+# A neighbour's clock net and its wide nets (scan enable, resets) keep their
+# wires: rerouting them would move the tree's wires or a net across the die.
+dict for {name other} $neighbours {
+    foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+            && [llength [$net getITerms]] <= 16} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+puts "eco: [llength $changed] new or resized cells, [dict size $neighbours] cells beside them, [dict size $nets] nets rerouted"
 global_route -end_incremental
 check_placement -verbose
 
