@@ -21,10 +21,9 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# hold and setup repair on the extracted wires
+# slew, hold and setup repair on the extracted wires
 # Only new and resized cells may move: the rest are locked around the
-# legalisation, and every net whose pins changed loses its wires before the
-# incremental route.
+# legalisation.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -56,9 +55,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# New and resized cells are legalised one site clear of their neighbours:
-# abutting a register, a new cell changed the register's pin-access pattern,
-# and the router stopped on that register's pin (DRT-1231, eco_2).
+# New and resized cells are legalised one site clear of their neighbours, so
+# that no unchanged cell's pin access depends on a new neighbour.
 foreach inst $changed {
     dpl::set_padding_inst $inst 1 1
 }
@@ -72,68 +70,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The nets of every changed cell, and of every cell in the same row within
-# two microns of one, lose their wires before the first route: the router
-# recomputes the pin access of those neighbours, and a pin whose old wire
-# no longer meets its new access point stops the route (DRT-1231).
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry xmin xmax other
-        if {$xmax >= $x0 && $xmin <= $x1} {
-            dict set neighbours [$other getName] $other
-        }
-    }
-}
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-# A neighbour's clock net and its wide nets (scan enable, resets) keep their
-# wires: rerouting them would move the tree's wires or a net across the die.
-dict for {name other} $neighbours {
-    foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
-            && [llength [$net getITerms]] <= 16} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $neighbours] cells beside them, [dict size $nets] nets rerouted"
+puts "eco: [llength $changed] new or resized cells"
 global_route -end_incremental
 check_placement -verbose
 
-# The router can stop on a pin that has lost its access point next to a new
-# cell (DRT-1231), on a net that was not touched, and it keeps the wires of
-# untouched nets where they are, so a marker between an old and a new wire can
-# stay. A net without an access point and every net named by a marker loses
-# its wires, and the route is run again.
+# The detailed route starts from the kept guides with every wire removed. The
+# router's incremental mode, which keeps the wires of untouched nets, stopped
+# in five detailed routes of eco_2 and eco_3 on a register's scan pin that
+# no change had touched (DRT-1231: u_flit_builder.build_data[302] SE in the
+# first pass, build_data[92] SI and delay_data[104] SI in the third), the
+# same pins in both runs, each time after 20 to 60 minutes; the complete
+# route of route_4 from the same guides ended with no marker.
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "eco: wires of $removed nets removed ahead of the detailed route"
+
+# Should the router still stop on a pin without an access point (DRT-1231),
+# that net and every net named by a marker lose their wires and the route is
+# run again.
 proc marker_nets {report} {
     set names {}
     if {![file exists $report]} {
@@ -171,11 +130,11 @@ proc destroy_wires {names} {
 
 set violations $::env(FLOW_DIR)/reports/5_3_eco_drc.rpt
 file delete $violations
-set markers [expr {[llength $changed] ? -1 : 0}]
+set markers -1
 for {set attempt 0} {$attempt < 6 && $markers != 0} {incr attempt} {
     file delete $violations
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $violations -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $violations -drc_report_iter_step 5 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {$failed} {
         if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {

@@ -193,3 +193,11 @@ routing.
      -
      -
      - IR 1.43% VDD, 1.63% VSS; lclk 260.3 to 313.0 ps, skew 52.7 ps
+   * - :doc:`checks_2`
+     - sign-off's clocks check on route_4's routed database without the ECO
+     -
+     -
+     -
+     -
+     -
+     - every clock item passes; lclk port-register skew 23.1 ps at SS
