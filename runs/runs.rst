@@ -201,3 +201,11 @@ routing.
      -
      -
      - every clock item passes; lclk port-register skew 23.1 ps at SS
+   * - :doc:`eco_3`
+     - ECO on route_4 with slew repair: 27 slew and 41 hold buffers; the incremental detailed route stopped three times on scan pins of untouched nets (DRT-1231) and was stopped in its fourth route
+     -
+     -
+     - +2.0 ps before its route
+     -
+     - 1,639, 561; 1,807, 728; stopped
+     - 68 new cells, 2 resized
