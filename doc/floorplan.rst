@@ -385,8 +385,9 @@ Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells,
 which the platform otherwise keeps out, because each scan hop from ``QN``
 straight to ``SI`` needs about one and a plain buffer gives a third of their
 delay. Hold buffers are capped at 20% of the instances. After global routing
-only setup and slew are repaired, and the last hold and setup misses are
-repaired on the routed database with extracted parasitics (``flow/eco.tcl``).
+only setup and slew are repaired, and the last slew, hold and setup misses
+are repaired on the routed database with extracted parasitics
+(``flow/eco.tcl``), which is then routed again in full from its guides.
 
 Routing
 -------
@@ -564,7 +565,7 @@ which reads the database of the stage before it and writes its own under
    * - ``eco``
      - ``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/net_names.tcl``
      - ``5_3_eco.odb``
-     - Clock nets that share a name with their buffer renamed, extraction in a session of its own (extraction drops the router's patches from the wires in memory), hold and setup repair, incremental global and detailed route, rerouting of the nets that a marker or a pin without access names, until no marker is left
+     - Clock nets that share a name with their buffer renamed, extraction in a session of its own (extraction drops the router's patches from the wires in memory), slew, hold and setup repair on the extracted wires, new and resized cells legalised one site clear of their neighbours, incremental global route, every wire removed and a complete detailed route from the kept guides (the router's incremental mode stopped on scan pins of untouched nets, runs ``eco_2`` and ``eco_3``), rerouting of the nets that a marker or a pin without access names, until no marker is left
    * - ``gds``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.gds``
