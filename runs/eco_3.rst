@@ -51,6 +51,41 @@ the incremental mode covered the whole die (about 28 minutes a pass at 8
 threads, 27 GB), and each stop cost 20 to 60 minutes. The fourth route was
 stopped in its first pass after 3 h 5 min of the stage.
 
-Change for the next run: the ECO removes every wire and routes completely
-from the kept guides (the route of ``route_4`` from the same guides ended
-with no marker), and keeps the retry on DRT-1231 only as a fallback.
+Complete detailed route (commit af758cb)
+----------------------------------------
+
+``flow/eco.tcl`` now removes every wire after the repair and the incremental
+global route, and routes completely from the kept guides, with the same
+repair as above (25 slew violations, 27 buffers, 2 resized cells; 41 hold
+endpoints, 41 hold buffers; no setup miss)::
+
+   eco: 70 new or resized cells
+   eco: wires of 67271 nets removed ahead of the detailed route
+   [INFO DRT-0199]   Number of violations = 16012.
+   [INFO DRT-0199]   Number of violations = 2332.
+   [INFO DRT-0199]   Number of violations = 1682.
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:17:11, elapsed time = 01:48:01, memory = 25989.70 (MB), peak = 28679.12 (MB)
+
+No pin without access point, no retry, and no marker, in 1 h 48 min at 8
+threads (``route_4``: 1 h 49 min from the same guides). The stage's report,
+in the flow's merged constraints with the ECO's own extraction::
+
+   5_3_eco: setup: wns 18.9 ps, tns 0.0 ps
+   5_3_eco: hold: wns -1.0 ps, tns -1.0 ps
+   5_3_eco: tree lclk slow: 10104 registers, latency 259.9 to 313.9 ps, mean 293.8, skew 54.0 ps
+   5_3_eco: tree lclk fast: 10104 registers, latency 172.2 to 210.5 ps, mean 195.6, skew 38.3 ps
+   5_3_eco: tree rxclk slow: 563 registers, latency 294.9 to 311.0 ps, mean 302.0, skew 16.2 ps
+   5_3_eco: cells 63768, 9954 um2, utilization 55.3%
+   5_3_eco: router markers 0
+
+Hold in the flow's reading went from -8.2 ps (47.9 ps in all) to -1.0 ps at
+one endpoint: the new route moved wires that the repair had timed on the old
+ones. The flow's reading of ``route_4`` was 7.8 ps more pessimistic than
+sign-off's (``checks_1``), but sign-off's slack and electrical checks have
+not been run on this database, so hold and slew stay open until they are.
+The rerouted clock wires give lclk 259.9 to 313.9 ps (skew 54.0 ps) against
+260.3 to 313.0 ps (52.7 ps) before.

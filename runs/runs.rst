@@ -202,10 +202,10 @@ routing.
      -
      - every clock item passes; lclk port-register skew 23.1 ps at SS
    * - :doc:`eco_3`
-     - ECO on route_4 with slew repair: 27 slew and 41 hold buffers; the incremental detailed route stopped three times on scan pins of untouched nets (DRT-1231) and was stopped in its fourth route
+     - ECO on route_4 with slew repair: 27 slew and 41 hold buffers; the incremental detailed route stopped three times on scan pins of untouched nets (DRT-1231) and was stopped in its fourth route; then, with every wire removed, the complete detailed route ended with no marker in 1 h 48 min
+     - +18.9 ps
+     - 0
+     - +2.0 ps before its route, -1.0 ps after it (flow's reading)
      -
-     -
-     - +2.0 ps before its route
-     -
-     - 1,639, 561; 1,807, 728; stopped
-     - 68 new cells, 2 resized
+     - 0 (complete route: 16,012, 2,332, 1,682, 39, 2, 2, 0)
+     - 63,768 cells, 55.3%
