@@ -209,3 +209,11 @@ routing.
      -
      - 0 (complete route: 16,012, 2,332, 1,682, 39, 2, 2, 0)
      - 63,768 cells, 55.3%
+   * - :doc:`checks_3`
+     - sign-off's slack and electrical checks on the final database of eco_3
+     - +18.9 ps
+     - 0
+     - +2.0 ps (sign-off's)
+     -
+     -
+     - no slew or capacitance miss; worst slew 291.1 ps at SS

@@ -11,29 +11,26 @@ closed in functional, scan shift and at-speed capture modes.
 
 ![routed layout](runs/layout_routed.png)
 
-The routed layout of the new flow before the ECO (run `route_4`, scripts of
-commit 7f5d547), clock cells in red.
+The final database of the new flow after the ECO (run `eco_3`, scripts of
+commit af758cb, picture by `make flow-picture-routed`), clock cells in red.
 
 **Status: not signed off.** The new flow (hand-built lclk tree of `cts_4`,
 the supply grid of `ir_1`, the spacing-only trunk rule, clocks on M5 to M7)
 has been built from the floorplan, routed with no router marker (run
 `route_4`), and taken through the ECO and the finishing stage to a final
-database and GDS (run `eco_3`). Its routed database before the ECO has been
-judged by `signoff run --only clocks,electrical,ir` (runs `checks_1` and
-`checks_2`) and by `scripts/check_clock_tree.tcl`: IR drop (1.43% VDD,
-1.63% VSS), the port buffers, every item of sign-off's clocks check (lclk
-port-register skew 23.1 ps at SS) and the specification's 350 ps and 80 ps
-pass; hold missed by 0.4 ps at FF and 11 pins were over the slew limit. The
-ECO (`eco_3`) repaired 25 slew misses and 41 hold endpoints on the extracted
-wires and then, since the router's incremental mode stopped on scan pins of
-untouched nets (DRT-1231), removed every wire and routed completely from the
-kept guides, with no marker in 1 h 48 min; its own report reads setup
-+18.9 ps and hold -1.0 ps at one endpoint at FF in the flow's merged
-constraints, and lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS. Sign-off's
-slack and electrical checks, the whole `signoff run` with `--record` and the
-own scripts on the final netlist of the new flow have not yet been run on
-that database; rows below that name `signoff_1` or `route_2` still describe
-the previous flow. The RTL is frozen as of commit 0fdf3a9.
+database and GDS (run `eco_3`). The ECO repaired 25 slew misses and 41 hold
+endpoints on the extracted wires and then, since the router's incremental
+mode stopped on scan pins of untouched nets (DRT-1231), removed every wire
+and routed completely from the kept guides, with no marker in 1 h 48 min.
+On that final database sign-off's slack and electrical checks pass every
+item (run `checks_3`: setup +18.9 ps at SS, hold +2.0 ps at FF, no slew or
+capacitance miss), and on the routed database before the ECO sign-off's
+clocks and ir checks passed every item (runs `checks_1`, `checks_2`). The
+only pending row is the whole run with `--record`: `make signoff` has not
+yet been run on the new flow, so DRC, LVS, routing, antenna, IR and clocks
+have not been read on the final database, nor the own scripts on its netlist
+except the floorplan check; rows below that name `signoff_1` or `route_2`
+still describe the previous flow. The RTL is frozen as of commit 0fdf3a9.
 
 ## Targets and results
 
@@ -43,8 +40,8 @@ the previous flow. The RTL is frozen as of commit 0fdf3a9.
 | Receive throughput | 64.0 GB/s | 64.00 GB/s | bench `workload`, commit e897c57; again with the bench of `gatesim_reset`, commit 5b45909 |
 | Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
 | Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
-| Setup at SS, 1.0 GHz | slack at least 0 in every mode | +16.8 ps in func and capture at SS, +131.8 ps at TT, +185.0 ps at FF, +803 ps in shift, on the routed database of the new flow before the ECO | `checks_1`, sign-off's timing on the database of `route_4` (scripts of commit 7f5d547) |
-| Hold at FF and TT | slack at least 0 in every mode | -0.4 ps at FF in func and capture and -1.2 ps in shift (one endpoint each), at least +6.8 ps at TT, before the ECO (sign-off's reading); after the ECO's 41 hold buffers and complete route, -1.0 ps at one endpoint at FF in the flow's merged constraints, not yet read by sign-off; open | `checks_1` on the database of `route_4` (scripts of commit 7f5d547); `eco_3`, commit af758cb |
+| Setup at SS, 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803 ps in shift, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
+| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
 | Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 260.3 to 313.0 ps (skew 52.7 ps) at SS and 172.5 to 209.9 ps (37.4 ps) at FF, rxclk 295.1 to 311.4 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; sign-off's clocks check passes every item (port-register skew of lclk 23.1 ps at SS against 50 ps), on the routed database of the new flow before the ECO | `scripts/check_clock_tree.tcl` on the database of `route_4`, finished without the ECO (`checks_1`), scripts of commit 7f5d547; sign-off's clocks check on the same database (`checks_2`) |
 | Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2), core 290.52 x 145.26 um | floorplan of the frozen RTL, `cts_2`, commit 94f3215 |
 | Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells), 63,688 with the clock trees and 11,796 hold buffers | placement of commit e3045e0 and `cts_4`, commit cd5f2d8 |
@@ -65,14 +62,13 @@ Closed: throughput and both latency bounds, the bench on both netlists,
 coverage, mutants, the outline, the clock-controller simulation (RTL, and
 final netlist at zero delay and with routed SS and FF delays, previous flow),
 the hand-off views and their check (previous flow), DRC, LVS, routing and
-equivalence on the previous flow's routed database, and, on the new flow's
-routed database before the ECO (`checks_1`, `checks_2`), setup in every mode
-at every corner, IR drop, the clock-port buffers, sign-off's clocks check and
-the specification's clock skew and insertion delay. Open, each in
-`signoff/pending` with its run: hold (0.4 ps at FF before the ECO; -1.0 ps
-in the flow's own reading after it, `eco_3`), slew (11 pins at SS and 20 at
-FF before the ECO's slew repair), both not yet read by sign-off on the final
-database, and the whole run with `--record` that writes `runs/signoff.csv`.
+equivalence on the previous flow's routed database; on the new flow's final
+database (`checks_3`), setup and hold in every mode at every corner, slew and
+capacitance; on its routed database before the ECO (`checks_1`, `checks_2`),
+IR drop, the clock-port buffers, sign-off's clocks check and the
+specification's clock skew and insertion delay. Open, in `signoff/pending`:
+the whole run with `--record` that writes `runs/signoff.csv`, which also
+judges DRC, LVS, IR and clocks again on the final database.
 
 ## Use
 
