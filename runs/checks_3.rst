@@ -69,5 +69,15 @@ endpoint; sign-off reads each mode's constraints at each corner, and the
 flow's per-mode reports of the same database (``reports/6_final_*_hold.rpt``)
 also read no miss (+1.8 ps at least, in func).
 
+Own scripts on the same database::
+
+   make check-final            check_floorplan: pass; 6_final.odb: 63768 cells, SLVT 1.9%, utilization 55.3%
+   make check-clock-tree       check_clock_tree: PASS, 12 of 12 trees within 80.0 ps skew and 350.0 ps insertion
+     PASS func SS lclk: insertion 259.9 to 313.9 ps, mean 293.8 ps, skew 54.0 ps, 10104 registers from lclk
+     PASS func FF lclk: insertion 172.2 to 210.5 ps, mean 195.6 ps, skew 38.3 ps, 10104 registers from lclk
+     PASS func SS rxclk: insertion 294.9 to 311.0 ps, mean 302.0 ps, skew 16.2 ps, 563 registers from rxclk
+     PASS shift SS lclk: insertion 255.9 to 309.9 ps, mean 289.8 ps, skew 54.0 ps, 10104 registers from scan_clk
+
 Not run on this database here: the other sign-off checks (DRC, LVS, routing,
-antenna, IR, clocks and the rest) and the whole run with ``--record``.
+antenna, IR, clocks and the rest) the whole run with ``--record``, and the own gate-level simulations,
+views and view check on the final netlist.

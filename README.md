@@ -42,12 +42,12 @@ still describe the previous flow. The RTL is frozen as of commit 0fdf3a9.
 | Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
 | Setup at SS, 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803 ps in shift, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
 | Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
-| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 260.3 to 313.0 ps (skew 52.7 ps) at SS and 172.5 to 209.9 ps (37.4 ps) at FF, rxclk 295.1 to 311.4 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; sign-off's clocks check passes every item (port-register skew of lclk 23.1 ps at SS against 50 ps), on the routed database of the new flow before the ECO | `scripts/check_clock_tree.tcl` on the database of `route_4`, finished without the ECO (`checks_1`), scripts of commit 7f5d547; sign-off's clocks check on the same database (`checks_2`) |
+| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture, on the final database; sign-off's clocks check passed every item on the routed database before the ECO (port-register skew of lclk 23.1 ps at SS against 50 ps) | `scripts/check_clock_tree.tcl` on the final database of `eco_3` (scripts of commit af758cb); sign-off's clocks check on the database of `route_4` (`checks_2`) |
 | Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2), core 290.52 x 145.26 um | floorplan of the frozen RTL, `cts_2`, commit 94f3215 |
 | Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells), 63,688 with the clock trees and 11,796 hold buffers | placement of commit e3045e0 and `cts_4`, commit cd5f2d8 |
 | Utilization | starts at 50% | 51.6% after placement, 55.3% of the core after the tree | placement of commit e3045e0, `cts_4`, commit cd5f2d8 |
-| SLVT share | at most 28% | 4.1% of 58,266 cells (previous flow) | `make check-final` on the final database of commit ec391ee |
-| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes `make check-final` on the final database (previous flow) | `make check-final` on the final database of commit ec391ee |
+| SLVT share | at most 28% | 1.9% of 63,768 cells | `make check-final` on the final database of `eco_3` (scripts of commit af758cb) |
+| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes `make check-final` on the final database | `make check-final` on the final database of `eco_3` (scripts of commit af758cb) |
 | Static IR drop | 2% per rail | 1.43% on VDD and 1.63% on VSS | `checks_1`, sign-off's ir check on the routed database of `route_4` before the ECO (grid of commit 6e5b037, scripts of commit 7f5d547) |
 | DRC and LVS | clean | DRC clean, LVS clean, no router marker (previous flow) | `signoff_1`, commit ec391ee |
 | Power on the workload | reported | 166.3 mW at 1.0 GHz (previous flow) | `signoff_1`, commit ec391ee |
