@@ -78,6 +78,7 @@ Own scripts on the same database::
      PASS func SS rxclk: insertion 294.9 to 311.0 ps, mean 302.0 ps, skew 16.2 ps, 563 registers from rxclk
      PASS shift SS lclk: insertion 255.9 to 309.9 ps, mean 289.8 ps, skew 54.0 ps, 10104 registers from scan_clk
 
-Not run on this database here: the other sign-off checks (DRC, LVS, routing,
-antenna, IR, clocks and the rest) the whole run with ``--record``, and the own gate-level simulations,
-views and view check on the final netlist.
+Not run on this database here: the other sign-off checks (DRC, LVS,
+routing, antenna, IR, clocks and the rest), the whole run with
+``--record``, and the own gate-level simulations, views and view check on
+the final netlist.

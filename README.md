@@ -28,8 +28,9 @@ capacitance miss), and on the routed database before the ECO sign-off's
 clocks and ir checks passed every item (runs `checks_1`, `checks_2`). The
 only pending row is the whole run with `--record`: `make signoff` has not
 yet been run on the new flow, so DRC, LVS, routing, antenna, IR and clocks
-have not been read on the final database, nor the own scripts on its netlist
-except the floorplan check; rows below that name `signoff_1` or `route_2`
+have not been read on the final database, nor the own simulations, views and
+view check on its netlist (the floorplan and clock-tree checks pass on it);
+rows below that name `signoff_1` or `route_2`
 still describe the previous flow. The RTL is frozen as of commit 0fdf3a9.
 
 ## Targets and results
