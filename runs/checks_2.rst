@@ -33,3 +33,25 @@ flow, is 23.1 ps at SS on the new tree; each clock port's own buffer closes
 the tree item. The ECO of ``eco_3`` adds data-path buffers only and leaves the
 tree's cells and wires as they are; the whole run on the final database
 judges the clocks again.
+
+Own simulations and views on the same database
+----------------------------------------------
+
+Run beside the clocks check, on the netlist and database of ``route_4``
+finished without the ECO (same tree and clock cells as the final database;
+not the final netlist, which has the ECO's 68 new cells)::
+
+   make sim-scan-shift NETLIST=build/flow_noeco/6_final.v                 sim_scan_shift: PASS
+   make sim-occ-netlist-sdf NETLIST=build/flow_noeco/6_final.v ...        RESULT: PASS, 88 checks (SS and FF)
+     PASS lclk controller 12 switchovers, shortest high pulse 0.5065 ns, shortest low pulse 6.7469 ns
+     PASS rxclk controller 12 switchovers, shortest high pulse 0.5039 ns, shortest low pulse 6.7364 ns
+   make views views-check views-check-fail VIEWS_DB=build/flow_noeco/6_final.odb ...
+     timing SS: 2143 inputs, 2121 outputs; largest difference setup 1.42 ps (ll_io_rx_data[489]), hold 0.00 ps
+     check_views: PASS
+
+The first ``views-check`` stopped on its own flat timing session at SS
+(``error renaming ... flat_SS.txt.new: no such file or directory``) while
+``views-check-fail`` ran beside it under ``make -j 3`` in the same folder;
+run alone it passed. ``make signoff`` runs the two one after the other.
+These figures are not quoted in the README, which waits for the same scripts
+on the final netlist.

@@ -200,7 +200,7 @@ routing.
      -
      -
      -
-     - every clock item passes; lclk port-register skew 23.1 ps at SS
+     - every clock item passes; lclk port-register skew 23.1 ps at SS; own scan, clock-controller (SDF at SS and FF) and view checks pass on the same netlist
    * - :doc:`eco_3`
      - ECO on route_4 with slew repair: 27 slew and 41 hold buffers; the incremental detailed route stopped three times on scan pins of untouched nets (DRT-1231) and was stopped in its fourth route; then, with every wire removed, the complete detailed route ended with no marker in 1 h 48 min
      - +18.9 ps
