@@ -334,9 +334,11 @@ Verification
      - The same with the routed delays of one corner, as described below. Each watched point learns its rise and
        fall delay from each clock source in the first func stretch and the first shift, every later rising edge
        must follow a source edge by that delay within 1 ps, and widths are measured from the source edges that
-       caused them. Every learned delay must exceed 1 ps, and any message of the SDF reader fails the run.
-       ``--break-sdf`` leaves the cells of ``u_occ_lclk`` out of the SDF and gives one entry a name that does not
-       exist, and must fail.
+       caused them. Every learned delay must exceed 1 ps, and so must each controller's own delay, from the clock
+       pin of the gate that passed the edge to the controller output, since the buffer on each clock port ahead
+       of the controller has a delay of its own. Any message of the SDF reader fails the run. ``--break-sdf``
+       leaves the cells of ``u_occ_lclk`` out of the SDF and gives one entry a name that does not exist, and must
+       fail on both counts.
    * - ``scripts/sim_scan_shift.sh``
      - The sixteen chains of a netlist, traced from each ``scan_in`` through ``SI`` and ``QN``, in shift mode
        (``test_mode`` and ``scan_en`` high, resets held, ``scan_clk`` at 5 ns). A pseudo-random sequence longer

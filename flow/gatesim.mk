@@ -33,7 +33,7 @@ sim-occ-netlist-sdf:
 sim-occ-netlist-sdf-fail:
 	mkdir -p $(OCC_SIM_DIR)
 	! bash scripts/sim_occ.sh --netlist $(NETLIST) --sdf SS --break-sdf --out $(OCC_SIM_DIR)/sdf_break > $(OCC_SIM_DIR)/sim_occ_sdf_break.log 2>&1
-	grep -q "FAIL lclk controller delays" $(OCC_SIM_DIR)/sim_occ_sdf_break.log
+	grep -q "FAIL lclk controller delays of its own cells" $(OCC_SIM_DIR)/sim_occ_sdf_break.log
 	grep -q "annotation messages" $(OCC_SIM_DIR)/sim_occ_sdf_break.log
 
 # a controller that switches its output mux in the high phase, which must fail

@@ -478,6 +478,16 @@ def command_clock_pins(arguments):
         print(f"{domain}: controller output {root}/Y, register {leaf}/CLK, {-best[0][0]} tree cells")
         lines.append(f"    assign {domain}_root_probe = dut.{verilog_name(root)}.Y;")
         lines.append(f"    assign {domain}_leaf_probe = dut.{verilog_name(leaf)}.CLK;")
+        # the clock pins of the controller's two gates, so that the controller's
+        # own delay can be told from that of the clock-port buffer ahead of it
+        prefix = root.rsplit(".", 1)[0]
+        for gate in ("func", "scan"):
+            name = f"{prefix}.u_{gate}_gate.u_icg"
+            if name not in netlist.instances:
+                raise NetlistError(f"no instance {name}")
+            pins = netlist.instances[name]["pins"]
+            pin = "CLK" if "CLK" in pins else "A"
+            lines.append(f"    assign {domain}_{gate}_in_probe = dut.{verilog_name(name)}.{pin};")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0

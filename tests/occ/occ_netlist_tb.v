@@ -127,6 +127,10 @@ module occ_netlist_tb;
     wire rxclk_root_probe;
     wire lclk_leaf_probe;
     wire rxclk_leaf_probe;
+    wire lclk_func_in_probe;
+    wire lclk_scan_in_probe;
+    wire rxclk_func_in_probe;
+    wire rxclk_scan_in_probe;
 
 `include "occ_probes.vh"
 
@@ -176,6 +180,15 @@ module occ_netlist_tb;
     real    fall_delay [0:POINTS-1][0:2];
     reg     rise_known [0:POINTS-1][0:2];
     reg     fall_known [0:POINTS-1][0:2];
+
+    // The controllers' own delay, from the clock pin of the gate that passed
+    // the edge to the controller output, by controller and source. A buffer on
+    // the clock port lies ahead of each controller, so a delay from the source
+    // edge alone does not show that the controller's cells were annotated.
+    real    input_rise [0:1][0:2];
+    real    input_fall [0:1][0:2];
+    real    own_rise [0:1][0:2];
+    real    own_fall [0:1][0:2];
 
     // edge list of one capture
     integer excerpt_state [0:POINTS-1];
@@ -327,11 +340,17 @@ module occ_netlist_tb;
                 if (delays && !rise_known[id][SOURCE_FUNC] && window == WINDOW_FUNC) begin
                     rise_delay[id][SOURCE_FUNC] = now - func_rise[clock];
                     rise_known[id][SOURCE_FUNC] = 1'b1;
+                    if (id < 2) begin
+                        own_rise[id][SOURCE_FUNC] = now - input_rise[id][SOURCE_FUNC];
+                    end
                     learning = 1'b1;
                 end
                 if (delays && !rise_known[id][SOURCE_SCAN] && window == WINDOW_SHIFT) begin
                     rise_delay[id][SOURCE_SCAN] = now - scan_rise;
                     rise_known[id][SOURCE_SCAN] = 1'b1;
+                    if (id < 2) begin
+                        own_rise[id][SOURCE_SCAN] = now - input_rise[id][SOURCE_SCAN];
+                    end
                     learning = 1'b1;
                 end
                 if (distance(now - func_rise[clock], rise_delay[id][SOURCE_FUNC]) < TOLERANCE) begin
@@ -402,6 +421,9 @@ module occ_netlist_tb;
                 if (delays && !fall_known[id][source] && source != SOURCE_NONE && window != WINDOW_SETTLE) begin
                     fall_delay[id][source] = now - ((source == SOURCE_SCAN) ? scan_fall : func_fall[clock]);
                     fall_known[id][source] = 1'b1;
+                    if (id < 2) begin
+                        own_fall[id][source] = now - input_fall[id][source];
+                    end
                 end
                 width = now - last_rise[id];
                 skew  = fall_delay[id][source] - rise_delay[id][source];
@@ -440,6 +462,16 @@ module occ_netlist_tb;
     always @(rxclk_root_probe) watch(1, rxclk_root_probe);
     always @(lclk_leaf_probe) watch(2, lclk_leaf_probe);
     always @(rxclk_leaf_probe) watch(3, rxclk_leaf_probe);
+
+    // last edge at each controller input
+    always @(posedge lclk_func_in_probe) input_rise[0][SOURCE_FUNC] = $realtime;
+    always @(negedge lclk_func_in_probe) input_fall[0][SOURCE_FUNC] = $realtime;
+    always @(posedge lclk_scan_in_probe) input_rise[0][SOURCE_SCAN] = $realtime;
+    always @(negedge lclk_scan_in_probe) input_fall[0][SOURCE_SCAN] = $realtime;
+    always @(posedge rxclk_func_in_probe) input_rise[1][SOURCE_FUNC] = $realtime;
+    always @(negedge rxclk_func_in_probe) input_fall[1][SOURCE_FUNC] = $realtime;
+    always @(posedge rxclk_scan_in_probe) input_rise[1][SOURCE_SCAN] = $realtime;
+    always @(negedge rxclk_scan_in_probe) input_fall[1][SOURCE_SCAN] = $realtime;
 
     // window checks
     task close_window;
@@ -551,6 +583,12 @@ module occ_netlist_tb;
             func_rise[id]  = -100.0;
             func_fall[id]  = -100.0;
             func_edges[id] = 0;
+            for (source = 0; source < 3; source = source + 1) begin
+                input_rise[id][source] = -100.0;
+                input_fall[id][source] = -100.0;
+                own_rise[id][source]   = 0.0;
+                own_fall[id][source]   = 0.0;
+            end
         end
         for (id = 0; id < POINTS; id = id + 1) begin
             last_rise[id]     = 0.0;
@@ -676,6 +714,14 @@ module occ_netlist_tb;
                        $sformatf("%0s delays from func_clk rise %0.4f fall %0.4f ns, from scan_clk rise %0.4f fall %0.4f ns",
                                  name(id), rise_delay[id][SOURCE_FUNC], fall_delay[id][SOURCE_FUNC],
                                  rise_delay[id][SOURCE_SCAN], fall_delay[id][SOURCE_SCAN]));
+            end
+            // the controllers' own cells, without the clock-port buffer ahead of them
+            for (id = 0; id < 2; id = id + 1) begin
+                report(sdf_file == "" || (own_rise[id][SOURCE_FUNC] > TOLERANCE && own_fall[id][SOURCE_FUNC] > TOLERANCE
+                                          && own_rise[id][SOURCE_SCAN] > TOLERANCE && own_fall[id][SOURCE_SCAN] > TOLERANCE),
+                       $sformatf("%0s delays of its own cells from the func gate's clock pin rise %0.4f fall %0.4f ns, from the scan gate's rise %0.4f fall %0.4f ns",
+                                 name(id), own_rise[id][SOURCE_FUNC], own_fall[id][SOURCE_FUNC],
+                                 own_rise[id][SOURCE_SCAN], own_fall[id][SOURCE_SCAN]));
             end
         end
 

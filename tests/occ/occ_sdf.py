@@ -90,8 +90,10 @@ def read_probes(path):
     with open(path) as handle:
         text = handle.read()
     probes = [(name.strip().lstrip("\\"), pin) for name, pin in PROBE.findall(text)]
-    if len(probes) != 4:
-        raise PrepareError(f"{path}: {len(probes)} probes instead of 4")
+    # a controller output, a register clock pin and the clock pins of the
+    # controller's two gates, for each of lclk and rxclk
+    if len(probes) != 8:
+        raise PrepareError(f"{path}: {len(probes)} probes instead of 8")
     return probes
 
 
