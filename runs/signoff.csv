@@ -1,0 +1,18 @@
+name,figure,value
+cxl_arbmux,bench_rx_gbps,64
+cxl_arbmux,bench_rx_latency_max,5
+cxl_arbmux,bench_tx_gbps,64
+cxl_arbmux,bench_tx_latency_max,4
+cxl_arbmux,cell_area_um2,9954.44
+cxl_arbmux,core_area_um2,42200.9
+cxl_arbmux,die_area_um2,44102.2
+cxl_arbmux,excepted_endpoints,876
+cxl_arbmux,exceptions,22
+cxl_arbmux,hold_slack_ns,0.002033
+cxl_arbmux,max_delays_ns,6
+cxl_arbmux,period_ns,1
+cxl_arbmux,power_mw,157.966
+cxl_arbmux,setup_slack_ns,0.018939
+cxl_arbmux,synth_cells,45158
+cxl_arbmux,timed_endpoints,78607
+cxl_arbmux,wire_length_um,755245
