@@ -40,7 +40,10 @@ read_sdc $constraints
 write_timing_model -library_name cxl_arbmux_$corner -cell_name cxl_arbmux $views/cxl_arbmux_$corner.lib
 
 # Clock latency to the registers, without derates as in the model. The eight
-# registers of each clock controller sit at the port and are left out.
+# registers of each clock controller sit at the port and are left out, and so
+# are the SRAMs: all_registers gives a macro with any clock pin on the clock,
+# and the arrival at its other clock pin may come from another clock (the
+# elastic buffer's write clock is rxclk).
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
@@ -54,6 +57,9 @@ foreach clock {lclk rxclk pclk} {
     set high -1e9
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
         if {[string match u_occ_* [get_full_name $pin]]} {
+            continue
+        }
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
