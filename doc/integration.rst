@@ -5,9 +5,10 @@ Integration notes
 A processor places twelve of them and a memory-expansion controller two. Each
 instance takes its own clocks, resets, APB port and test controls, and draws
 on the chip's supply grid through its own M7 straps. Every figure on this page
-comes from run ``views_1``, which built the views from the routed database of
-``route_2`` (the database that ``signoff_1`` judged), unless another run is
-named.
+comes from the views that ``make signoff`` built and checked in run
+``signoff_2`` from the final database of ``eco_3`` (the database that
+``signoff_2`` signed off), with the latency report as of commit 2ca9493,
+unless another run is named.
 
 Outline and pins
 ----------------
@@ -18,7 +19,7 @@ delivered in R0. Nothing of it is drawn above M7, and the LEF abstract
 obstructs M1 to M7 over the whole die, so M8 and M9 are free for the chip's
 grid and routing.
 
-.. list-table:: Signal pins (run ``views_1``, from the routed DEF)
+.. list-table:: Signal pins (run ``signoff_2``, ``make views-check`` against the routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -62,10 +63,10 @@ The specification's static IR-drop limit is 2% of the supply on each rail.
 The drop of the chip's grid and that of the block's own grid add, so the two
 share this limit. With ideal supplies at its M7 pins and the workload of
 sign-off's power check at 1.0 GHz, the block's own drop on the routed design
-of the current flow is 1.43% on ``VDD`` and 1.63% on ``VSS`` (run ``checks_1``,
-sign-off's ir check on the routed database of ``route_4`` before the ECO;
-not yet measured on the final database). That leaves about 0.37% of the
-supply on ``VSS`` and 0.57% on ``VDD`` to the chip's grid. The previous grid
+is 1.40% on ``VDD`` and 1.63% on ``VSS`` (run ``signoff_2``, sign-off's ir
+check on the final database; 1.43% and 1.63% on the routed database before
+the ECO, ``checks_1``). That leaves about 0.37% of the supply on ``VSS`` and
+0.60% on ``VDD`` to the chip's grid. The previous grid
 read 2.42% and 2.23% (``signoff_1``), at the elastic-buffer SRAMs in the
 south band, which now have M5 straps of their own.
 
@@ -77,7 +78,7 @@ runs at 100 MHz and ``scan_clk`` at 200 MHz. All four are asynchronous to each
 other in functional mode. The clock controllers and the clock trees are inside
 the block.
 
-.. list-table:: Clock latency from the pin to the register clock pins, rising edge, without derate (run ``views_1``)
+.. list-table:: Clock latency from the pin to the register clock pins, rising edge, without derate (``make views``, commit 2ca9493, final database of ``eco_3``)
    :header-rows: 1
 
    * - Clock
@@ -86,34 +87,40 @@ the block.
      - TT min, mean, max
      - FF min, mean, max
    * - ``lclk``
-     - 10,128
-     - 256.5, 335.1, 391.0 ps
-     - 199.4, 262.2, 316.1 ps
-     - 168.5, 223.8, 277.5 ps
+     - 10,104
+     - 247.3, 279.7, 298.8 ps
+     - 192.6, 218.4, 234.1 ps
+     - 163.6, 185.8, 200.1 ps
    * - ``rxclk``
      - 563
-     - 304.1, 313.4, 326.1 ps
-     - 228.3, 236.6, 248.1 ps
-     - 186.1, 194.3, 205.2 ps
+     - 280.5, 287.3, 295.9 ps
+     - 209.9, 216.0, 223.7 ps
+     - 170.8, 176.9, 184.2 ps
    * - ``pclk``
      - 152
-     - 313.3, 324.5, 331.9 ps
-     - 242.8, 251.4, 256.6 ps
-     - 204.5, 212.0, 216.0 ps
+     - 244.4, 251.6, 256.9 ps
+     - 188.0, 193.6, 197.1 ps
+     - 157.7, 162.4, 164.8 ps
 
-The eight registers of each clock controller sit at the pin and are left out
-of the table. The Liberty models carry the same insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, where
-the minimum of ``lclk`` and ``rxclk`` (0.6 ps) is that of the controller's own
-registers.
+The eight registers of each clock controller sit at the pin, and the SRAMs'
+clock pins are on buffers of their own at the planned offset (Floorplan and
+clocking); both are left out of the table. The Liberty models carry the
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin, over every clock sink: their minimum of ``lclk`` and ``rxclk``
+(20.4 and 20.7 ps at SS) is that of the controllers' own registers, and
+their ``lclk`` maximum (323.0 ps at SS) is the read clock of an elastic-buffer
+SRAM. With the 5% derate of sign-off the register arrivals of ``lclk`` read
+259.9 to 313.9 ps at SS (``make check-clock-tree`` under ``make signoff``,
+``signoff_2``).
 
 The port budgets given in Interface, section Ports, count from the mean
 arrival at the registers. The chip balances a register that exchanges data
 with the block when that register's clock arrives the mean latency after the
 clock reaches the block's pin. The chip's tree must therefore tap the block's
-``lclk`` pin about 335 ps ahead of its own registers at SS (262 ps at TT,
-224 ps at FF), and likewise for ``rxclk`` and ``pclk``. In shift, ``scan_clk``
-reaches the registers with a mean arrival of 332 ps at SS (``signoff_1``).
+``lclk`` pin about 280 ps ahead of its own registers at SS (218 ps at TT,
+186 ps at FF), and likewise for ``rxclk`` and ``pclk``. In shift, ``scan_clk``
+reaches the registers with a mean arrival of 268 ps at SS with sign-off's
+derate (``signoff_2``).
 
 Port timing
 -----------
@@ -125,7 +132,7 @@ the worst bit of each group of ports. A negative setup means that the data may
 arrive that long after the clock edge at the pin, and a hold means that the
 data must stay that long after it.
 
-.. list-table:: Worst arcs of the timing models, in ps (run ``views_1``)
+.. list-table:: Worst arcs of the timing models, in ps (run ``signoff_2``)
    :header-rows: 1
 
    * - Ports
@@ -135,46 +142,46 @@ data must stay that long after it.
      - Hold at FF
    * - ``ll_*_tx_data``
      - lclk
-     - -75.9
-     - 249.5
-     - 181.3
+     - -0.9
+     - 146.8
+     - 118.6
    * - ``ll_*_tx_valid``, ``ll_*_tx_sof``
      - lclk
-     - 158.3
-     - 190.8
-     - 143.7
+     - 199.3
+     - 158.7
+     - 115.9
    * - ``ll_*_rx_ready``
      - lclk
-     - 75.6
-     - 237.6
-     - 161.7
+     - 114.7
+     - 166.8
+     - 117.2
    * - ``pt_in``
      - lclk
-     - -44.7
-     - 257.0
-     - 177.7
+     - -5.6
+     - 202.0
+     - 139.8
    * - ``phy_tx_hold``
      - lclk
-     - -21.5
-     - 181.3
-     - 119.7
+     - 43.9
+     - 144.5
+     - 88.7
    * - ``phy_rx_*``
      - rxclk
-     - -85.7
-     - 230.7
-     - 151.0
+     - -54.2
+     - 189.5
+     - 126.4
    * - ``apb_*`` inputs
      - pclk
-     - 260.6
-     - 241.7
-     - 172.3
+     - 332.4
+     - 174.9
+     - 127.0
    * - ``scan_in``
      - clock of the chain
-     - -95.4
-     - 263.0
-     - 176.3
+     - -32.3
+     - 206.4
+     - 138.0
 
-.. list-table:: Clock to output at 5 fF, late, range over the bits, in ps (run ``views_1``)
+.. list-table:: Clock to output at 5 fF, late, range over the bits, in ps (run ``signoff_2``)
    :header-rows: 1
 
    * - Ports
@@ -183,36 +190,36 @@ data must stay that long after it.
      - FF
    * - ``ll_*_rx_data``
      - lclk
-     - 438.8 to 506.4
-     - 275.6 to 311.5
+     - 389.8 to 459.0
+     - 241.9 to 274.4
    * - ``ll_*_tx_ready``, ``ll_*_rx_valid``, ``ll_*_rx_sof``
      - lclk
-     - 667.0 to 720.9
-     - 415.6 to 428.3
+     - 636.1 to 684.3
+     - 398.2 to 405.9
    * - ``phy_tx_data``
      - lclk
-     - 438.7 to 580.3
-     - 272.3 to 346.2
+     - 400.2 to 541.7
+     - 245.8 to 319.3
    * - ``phy_tx_valid``
      - lclk
-     - 597.2
-     - 364.8
+     - 523.8
+     - 315.9
    * - ``pt_out``
      - lclk
-     - 427.1 to 572.2
-     - 265.4 to 343.3
+     - 382.5 to 508.5
+     - 236.5 to 308.0
    * - ``apb_prdata``, ``apb_pslverr``
      - pclk
-     - 452.2 to 480.7
-     - 277.5 to 291.9
+     - 383.5 to 420.4
+     - 231.0 to 249.8
    * - ``apb_pready``
      - pclk
-     - 689.1
-     - 416.9
+     - 629.2
+     - 382.3
    * - ``scan_out``
      - clock of the chain
-     - 497.4 to 711.6
-     - 309.2 to 451.8
+     - 446.6 to 649.6
+     - 275.2 to 409.2
 
 The models are written under these conditions, which the chip must keep in
 mind:
@@ -226,14 +233,14 @@ mind:
   is written with the transition of ``BUFx4_ASAP7_75t_L`` into 5.76 fF, which
   is 25 ps at SS, 17 ps at TT and 13 ps at FF.
 - Output delays are tables over the chip's load. The block's own wire from
-  each port buffer to its pin is left out, which makes an output up to 1.6 ps
+  each port buffer to its pin is left out, which makes an output up to 1.5 ps
   early at SS (``make views-check``).
 - The clock-to-output arcs carry the late delay only. A hold check at a chip
-  register fed by the block is therefore optimistic, by up to 13.0 ps on the
-  data buses, 18.2 ps on ``phy_tx_valid``, 14.3 ps on ``scan_out``, 114.9 ps on
-  the link-layer handshakes and 132.6 ps on ``apb_pready`` at FF (159.1 ps at
-  TT and 206.1 ps at SS on ``apb_pready``). Hold into the chip must be
-  checked with that margin or on the flat block with its SPEF.
+  register fed by the block is therefore optimistic, by up to 12.8 ps on the
+  data buses, 12.8 ps on ``phy_tx_valid``, 14.4 ps on ``scan_out``, 145.0 ps on
+  the link-layer handshakes and 146.0 ps on ``apb_pready`` at FF (180.1 ps at
+  TT and 244.2 ps at SS on the link-layer handshakes). Hold into the chip must
+  be checked with that margin or on the flat block with its SPEF.
 - The asynchronous inputs carry plain setup arcs against the clock of each
   domain they enter. The block's bounds on them, which ignore clock latency,
   and their release without a hold check are in the standalone SDC.
@@ -280,7 +287,8 @@ synchronizer. The test controller must keep these rules:
 In capture each controller issues two pulses 1.0 ns apart, on the fifth and
 sixth edges of its functional clock after the fall of ``scan_en`` reaches its
 synchronizers. The ``scan_en`` net takes up to about 530 ps to get there at
-SS, and a metastable first synchronizer stage can also move the pair one edge
+SS on the previous flow's netlist (the routed SDF simulation on the final
+netlist puts the pair on the same edges, ``occ_sim_2``), and a metastable first synchronizer stage can also move the pair one edge
 later, so counted from the port the pair comes on the fifth and sixth or the
 sixth and seventh edges. The two controllers
 run independently, so the patterns must mask every path between ``lclk`` and
@@ -288,7 +296,7 @@ run independently, so the patterns must mask every path between ``lclk`` and
 Chains 0 to 13 run on ``lclk``, chain 14 on ``rxclk`` and chain 15 in the APB
 domain. They hold 149 to 721 flops each, and every link inverts because the
 scan flops have only ``QN`` (``scripts/sim_scan_shift.sh`` on the final
-netlist, ``signoff_1``).
+netlist under ``make signoff``, ``signoff_2``).
 
 Resets and asynchronous inputs
 ------------------------------
@@ -354,7 +362,8 @@ Every view is rebuilt from the final routed database by ``make views`` and
 written under ``build/views``, where nothing is committed. ``VIEWS_DB`` names
 the database (``build/flow/6_final.odb`` by default), and its GDS and DEF are
 taken from the same folder. ``make views`` never rebuilds the database itself,
-which ``make gds`` does. Run ``views_1`` took 10 minutes with ``make -j 2``.
+which ``make gds`` does. The views took about 15 minutes with ``make -j 2``
+under ``make signoff`` (``signoff_2``).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +379,7 @@ which ``make gds`` does. Run ``views_1`` took 10 minutes with ``make -j 2``.
      - ``flow/views.tcl``, ``write_abstract_lef -bloat_occupied_layers`` with each obstruction widened to the die
    * - Netlist
      - ``cxl_arbmux.v``
-     - ``flow/views.tcl``, without the cells that have no signal pin (9,046 taps and 499,217 fillers)
+     - ``flow/views.tcl``, without the cells that have no signal pin (9,046 taps and 492,693 fillers)
    * - Physical netlist
      - ``cxl_arbmux_physical.v``
      - ``flow/views.tcl``, every cell, with ``VDD`` and ``VSS`` connections
@@ -397,8 +406,10 @@ layout. The first line names the script, and the script stops if the file
 would contain a ``source`` command or an absolute path. Read back at SS and FF,
 the func and capture files give the same setup and hold WNS and TNS as the
 flow's mode reports (hold WNS -13.46 ps, TNS -157.94 ps at FF). The shift file
-gives a hold TNS of -74.17 ps against -74.85 ps, because its reference pins
-are chosen over three corners instead of two.
+gave a hold TNS of -74.17 ps against -74.85 ps, because its reference pins
+are chosen over three corners instead of two. That comparison was made once,
+in run ``views_1`` on the routed database of the previous flow, and has not
+been repeated on the final database.
 
 Each timing model is written in a session that loads only its own corner's
 libraries, because with several corners loaded the fast model takes the slow

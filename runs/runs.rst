@@ -217,3 +217,19 @@ routing.
      -
      -
      - no slew or capacitance miss; worst slew 291.1 ps at SS
+   * - :doc:`signoff_2`
+     - whole sign-off run with ``--record`` on the final database of eco_3 (``make signoff``): SIGNOFF PASS, 28 checks pass; own scripts pass except the failing copy of the SDF clock-controller simulation, which no longer failed
+     - +18.9 ps
+     - 0
+     - +2.0 ps (sign-off's)
+     -
+     - 0 (DRC clean, LVS clean)
+     - 63,768 cells, 55.3%; IR 1.40% VDD, 1.63% VSS; 158.0 mW
+   * - :doc:`occ_sim_2`
+     - clock-controller simulation with routed SS and FF delays on the final netlist of eco_3, with the check of each controller's own delay (commit 60c1990)
+     -
+     -
+     -
+     -
+     -
+     - 90 of 90 checks at SS and at FF; the broken SDF fails
