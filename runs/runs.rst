@@ -233,3 +233,11 @@ routing.
      -
      -
      - 90 of 90 checks at SS and at FF; the broken SDF fails
+   * - :doc:`release_1`
+     - release run (``signoff run --release``) on the final database of eco_3 after commit 60c1990: SIGNOFF PASS with the release bars, 29 checks pass, record 19 of 19 within 2% of ``signoff_2``
+     - +18.9 ps
+     - 0
+     - +2.0 ps (sign-off's)
+     -
+     - 0 (DRC clean, LVS clean)
+     - figures of ``signoff_2``

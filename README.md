@@ -11,65 +11,86 @@ closed in functional, scan shift and at-speed capture modes.
 
 ![routed layout](runs/layout_routed.png)
 
-The final database of the new flow after the ECO (run `eco_3`, scripts of
-commit af758cb, picture by `make flow-picture-routed`), clock cells in red.
+The final database after the ECO (run `eco_3`, scripts of commit af758cb,
+picture by `make flow-picture-routed`), clock cells in red.
 
-**Status: not signed off.** The new flow (hand-built lclk tree of `cts_4`,
-the supply grid of `ir_1`, the spacing-only trunk rule, clocks on M5 to M7)
-has been built from the floorplan, routed with no router marker (run
-`route_4`), and taken through the ECO and the finishing stage to a final
-database and GDS (run `eco_3`). The ECO repaired 25 slew misses and 41 hold
-endpoints on the extracted wires and then, since the router's incremental
-mode stopped on scan pins of untouched nets (DRT-1231), removed every wire
-and routed completely from the kept guides, with no marker in 1 h 48 min.
-On that final database sign-off's slack and electrical checks pass every
-item (run `checks_3`: setup +18.9 ps at SS, hold +2.0 ps at FF, no slew or
-capacitance miss), and on the routed database before the ECO sign-off's
-clocks and ir checks passed every item (runs `checks_1`, `checks_2`). The
-only pending row is the whole run with `--record`: `make signoff` has not
-yet been run on the new flow, so DRC, LVS, routing, antenna, IR and clocks
-have not been read on the final database, nor the own simulations, views and
-view check on its netlist (the floorplan and clock-tree checks pass on it);
-rows below that name `signoff_1` or `route_2`
-still describe the previous flow. The RTL is frozen as of commit 0fdf3a9.
+**Status: signed off.** One `make signoff` (run `signoff_2`) gave
+**SIGNOFF PASS** on the final database in func, shift and capture at SS, TT
+and FF: 28 checks pass, and frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, faults and record (whose figures that run wrote to
+`runs/signoff.csv`) have nothing to judge. `signoff/pending` is empty. The own
+scripts passed on the same database and netlist, except that the copy of the
+SDF clock-controller simulation that is made wrong on purpose no longer
+failed; that check was made stronger in commit 60c1990 and then passed and
+failed as required on the same netlist (run `occ_sim_2`). The RTL is frozen
+as of commit 0fdf3a9.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from run `signoff_2`: one
+`make signoff` with `--record` on commit d281a82 with the pending list
+emptied (committed unchanged as commit 05349e4), which gave SIGNOFF PASS,
+and the release run `signoff run --release` on the same database after
+commit 60c1990 (run `release_1`), which gave SIGNOFF PASS with the release
+bars. The commits after 05349e4 strengthen the clock-controller SDF check
+(60c1990, run again on the same netlist in `occ_sim_2`), limit the views'
+latency report to registers (2ca9493) and add records and documents; none
+changes the design, the constraints, a flow stage or the sign-off
+configuration.
+
+Delivered, each built by `make views` from the final database and none
+committed: the routed GDS with fill, the LEF abstract (pins on the north,
+south and west edges on their layers, M1 to M7 obstructed over the die), the
+final netlist with and without the physical-only cells, SPEF, standalone SDC
+for func, shift and capture, and Liberty timing models at SS, TT and FF, each
+corner written in a session of its own. Also delivered: the clock-controller
+simulation on the RTL and on the final netlist with the routed delays of SS
+and FF, and the integration notes (doc/integration.rst).
+
+Open: nothing on the pending list. Listed weaknesses: the one surviving
+mutant (verification document, section "Mutation check"); what the sign-off
+command's notes say it leaves out (`runs/signoff_2.rst`); what the routed SDF
+simulation of the clock controllers cannot annotate (clocking document); and
+the read-back of the standalone SDC against the flow's mode reports, made
+only in run `views_1` on the previous flow's database (doc/integration.rst).
 
 ## Targets and results
 
+Figures from run `signoff_2` (`make signoff`; sign-off command, own scripts
+and views on the final database of `eco_3`, flow scripts of commit af758cb,
+sign-off configuration of commit 05349e4) unless another run is named.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Transmit throughput | 64.0 GB/s | 64.00 GB/s | bench `workload` in sign-off's bench check, commit e897c57; again with the bench of `gatesim_reset`, commit 5b45909 |
-| Receive throughput | 64.0 GB/s | 64.00 GB/s | bench `workload`, commit e897c57; again with the bench of `gatesim_reset`, commit 5b45909 |
-| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
-| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | bench `lo_latency`, commit e897c57; gate simulation in `signoff_1` and `gatesim_reset` (bench of commit 5b45909, final netlist of commit ec391ee) |
-| Setup at SS, 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803 ps in shift, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
-| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT, on the final database of the new flow | `checks_3`, sign-off's slack check on the final database of `eco_3` (scripts of commit af758cb) |
-| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture, on the final database; sign-off's clocks check passed every item on the routed database before the ECO (port-register skew of lclk 23.1 ps at SS against 50 ps) | `scripts/check_clock_tree.tcl` on the final database of `eco_3` (scripts of commit af758cb); sign-off's clocks check on the database of `route_4` (`checks_2`) |
-| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2), core 290.52 x 145.26 um | floorplan of the frozen RTL, `cts_2`, commit 94f3215 |
-| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells), 63,688 with the clock trees and 11,796 hold buffers | placement of commit e3045e0 and `cts_4`, commit cd5f2d8 |
-| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core after the tree | placement of commit e3045e0, `cts_4`, commit cd5f2d8 |
-| SLVT share | at most 28% | 1.9% of 63,768 cells | `make check-final` on the final database of `eco_3` (scripts of commit af758cb) |
-| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes `make check-final` on the final database | `make check-final` on the final database of `eco_3` (scripts of commit af758cb) |
-| Static IR drop | 2% per rail | 1.43% on VDD and 1.63% on VSS | `checks_1`, sign-off's ir check on the routed database of `route_4` before the ECO (grid of commit 6e5b037, scripts of commit 7f5d547) |
-| DRC and LVS | clean | DRC clean, LVS clean, no router marker (previous flow) | `signoff_1`, commit ec391ee |
-| Power on the workload | reported | 166.3 mW at 1.0 GHz (previous flow) | `signoff_1`, commit ec391ee |
-| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist (previous flow) | `scripts/sim_scan_shift.sh` on the final netlist of commit ec391ee |
-| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL, 84 of 84 on the final netlist at zero delay, 88 of 88 with the routed delays of SS and of FF; pulses exactly one source period apart, shortest switchover pulse 0.5000 ns (RTL), 0.5052 ns (SS), 0.5017 ns (FF) | `occ_sim`, scripts of commit f9dbff5 on the final netlist of commit ec391ee |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; pins match the DEF, model port timing within 1.64 ps of the routed block | `views_1`, scripts of commit 2a15c22 on the final database of commit ec391ee |
-| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `gatesim_reset`, bench of commit 5b45909 on the final netlist of commit ec391ee |
-| Coverage | 90% lines and branches | 99.2% and 98.4% | `gatesim_reset`, sign-off's coverage check with the bench of commit 5b45909 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `gatesim_reset`, sign-off's mutants check with the bench of commit 5b45909 |
+| Transmit throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2`, bench `workload` in sign-off's bench check |
+| Receive throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2`, bench `workload` |
+| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2`, bench `lo_latency` and sign-off's gate-level simulation |
+| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2`, bench `lo_latency` and sign-off's gate-level simulation |
+| Setup at 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803.3 ps in shift; transmit CRC +135.6 ps, replay read to the PHY port +703.1 ps, elastic-buffer read into the receive CRC +117.5 ps (flow's report at SS) | `signoff_2`, sign-off's slack check |
+| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT and +12.2 ps at SS | `signoff_2`, sign-off's slack check |
+| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; port-register skew of lclk 23.4 ps at SS against 50 ps, clock slew 36.6 ps against 60 ps | `signoff_2`, `make check-clock-tree` and sign-off's clocks check |
+| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2, goal at most 44,103), core 290.52 x 145.26 um | `signoff_2`, sign-off's placement check and goal |
+| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells); 63,768 in the final database with the clock trees and hold buffers | placement of commit e3045e0; `signoff_2` |
+| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core in the final database | placement of commit e3045e0; `signoff_2` |
+| SLVT share | at most 28% | 1.9% of 63,768 cells | `signoff_2`, `make check-final` |
+| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes | `signoff_2`, `make check-final` |
+| Static IR drop | 2% per rail | 1.40% on VDD and 1.63% on VSS | `signoff_2`, sign-off's ir check |
+| DRC and LVS | clean | DRC clean, LVS clean, no router violation | `signoff_2` |
+| Power on the workload | reported | 158.0 mW at 1.0 GHz, TT (111.0 mW of it in the SRAMs) | `signoff_2`, sign-off's power check |
+| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist | `signoff_2`, `make sim-scan-shift` |
+| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL; on the final netlist 84 of 84 at zero delay and 90 of 90 with the routed delays of SS and of FF; pulses exactly one source period apart; shortest switchover pulse 0.5065 ns (lclk) and 0.5033 ns (rxclk) at SS, 0.5017 and 0.5004 ns at FF | `signoff_2` (RTL, zero delay); `occ_sim_2`, scripts of commit 60c1990 (routed delays) |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; 4,269 pins match the DEF, model port timing within 1.51 ps of the routed block | `signoff_2`, `make views views-check` |
+| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `signoff_2`, sign-off's gatesim check |
+| Coverage | 90% lines and branches | 99.2% and 98.4% | `signoff_2`, sign-off's coverage check |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_2`, sign-off's mutants check |
 
-Closed: throughput and both latency bounds, the bench on both netlists,
-coverage, mutants, the outline, the clock-controller simulation (RTL, and
-final netlist at zero delay and with routed SS and FF delays, previous flow),
-the hand-off views and their check (previous flow), DRC, LVS, routing and
-equivalence on the previous flow's routed database; on the new flow's final
-database (`checks_3`), setup and hold in every mode at every corner, slew and
-capacitance; on its routed database before the ECO (`checks_1`, `checks_2`),
-IR drop, the clock-port buffers, sign-off's clocks check and the
-specification's clock skew and insertion delay. Open, in `signoff/pending`:
-the whole run with `--record` that writes `runs/signoff.csv`, which also
-judges DRC, LVS, IR and clocks again on the final database.
+Closed: every target above, in every mode at every corner that the
+specification names. Open: nothing on the pending list. Weaknesses that stay
+listed: the one surviving mutant (an inverted test enable of the APB
+status-copy clock gate, which no port can show; verification document,
+section "Mutation check"), the notes that sign-off prints on what it leaves
+out (`runs/signoff_2.rst`), and what the routed SDF simulation cannot
+annotate (clocking document).
 
 ## Use
 
