@@ -241,3 +241,11 @@ routing.
      -
      - 0 (DRC clean, LVS clean)
      - figures of ``signoff_2``
+   * - :doc:`signoff_3`
+     - ``make signoff`` from an empty build folder on a new machine, commit e28c08b: the final database of eco_3 rebuilt with the same route and ECO figures; own scripts all pass; sign-off stopped at the session's end after 26 checks passed, before the clock and constraint checks (no verdict)
+     - +18.9 ps (flow's)
+     - 0
+     - -1.0 ps after the ECO route (flow's reading, as in eco_3)
+     -
+     - 0 (complete route: 16,012, 2,332, 1,682, 39, 2, 2, 0); DRC and LVS checks pass
+     - as in signoff_2

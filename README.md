@@ -36,7 +36,12 @@ bars. The commits after 05349e4 strengthen the clock-controller SDF check
 (60c1990, run again on the same netlist in `occ_sim_2`), limit the views'
 latency report to registers (2ca9493) and add records and documents; none
 changes the design, the constraints, a flow stage or the sign-off
-configuration.
+configuration. Run `signoff_3` rebuilt the same final database from an empty
+build folder on another build machine at commit e28c08b, with the same
+router, ECO and critical-path figures, and every own script passed on it; its
+sign-off run was stopped at the session's end after 26 checks had passed,
+before the clock and constraint checks, so it gave no verdict
+(`runs/signoff_3.rst`).
 
 Delivered, each built by `make views` from the final database and none
 committed: the routed GDS with fill, the LEF abstract (pins on the north,
