@@ -9,8 +9,8 @@ check (design, constraints, flow scripts and sign-off configuration as in
    signoff run signoff/cxl_arbmux.toml --release --out build/signoff/release -j 12
 
 It took 3,136 s and ended in **SIGNOFF PASS** with ``release`` true in
-``report.json``: 29 checks passed, ``record`` among them (19 of 19 figures
-within the bars of ``runs/signoff.csv`` as written by ``signoff_2``); frozen,
+``report.json``: 29 checks passed, ``record`` among them (19 of 19 items within
+the bars of ``runs/signoff.csv`` as written by ``signoff_2``); frozen,
 rebuilt, levels, faults and antenna (the kit has no antenna rules) had
 nothing to judge.
 

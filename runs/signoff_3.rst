@@ -7,7 +7,8 @@ configuration of release 1.0). Every stage was rebuilt from the committed
 files: synthesis, floorplan, placement, clock trees, routing, the ECO with its
 complete detailed route, fill and the final database, then the sign-off
 command with ``--record`` and the own scripts beside it. A CI run on a clean
-clone of the same commit went alongside for the first 34 minutes.
+clone of the same commit, with an empty HOME, went alongside for the first
+34 minutes and ended with exit 0.
 
 Stage times (8 threads; end of each stage's database)::
 
@@ -22,7 +23,8 @@ Stage times (8 threads; end of each stage's database)::
    ECO and its route        18:40   5_3_eco.odb
    final database, GDS      18:48   6_final.odb, 6_final.gds
 
-The rebuilt database is the one that ``signoff_2`` judged. The router gave
+The rebuilt database matches the one that ``signoff_2`` judged in every
+figure compared (no byte comparison was made: the old files are gone). The router gave
 the same counts of violations per iteration as in ``route_4`` and ``eco_3``,
 and the ECO and the flow's final report the same figures::
 

@@ -67,35 +67,39 @@ sign-off configuration of commit 05349e4) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Transmit throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2`, bench `workload` in sign-off's bench check |
-| Receive throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2`, bench `workload` |
-| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2`, bench `lo_latency` and sign-off's gate-level simulation |
-| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2`, bench `lo_latency` and sign-off's gate-level simulation |
-| Setup at 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803.3 ps in shift; transmit CRC +135.6 ps, replay read to the PHY port +703.1 ps, elastic-buffer read into the receive CRC +117.5 ps (flow's report at SS) | `signoff_2`, sign-off's slack check |
-| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT and +12.2 ps at SS | `signoff_2`, sign-off's slack check |
-| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; port-register skew of lclk 23.4 ps at SS against 50 ps, clock slew 36.6 ps against 60 ps | `signoff_2`, `make check-clock-tree` and sign-off's clocks check |
-| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2, goal at most 44,103), core 290.52 x 145.26 um | `signoff_2`, sign-off's placement check and goal |
-| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells); 63,768 in the final database with the clock trees and hold buffers | placement of commit e3045e0; `signoff_2` |
-| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core in the final database | placement of commit e3045e0; `signoff_2` |
-| SLVT share | at most 28% | 1.9% of 63,768 cells | `signoff_2`, `make check-final` |
-| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes | `signoff_2`, `make check-final` |
-| Static IR drop | 2% per rail | 1.40% on VDD and 1.63% on VSS | `signoff_2`, sign-off's ir check |
-| DRC and LVS | clean | DRC clean, LVS clean, no router violation | `signoff_2` |
-| Power on the workload | reported | 158.0 mW at 1.0 GHz, TT (111.0 mW of it in the SRAMs) | `signoff_2`, sign-off's power check |
-| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist | `signoff_2`, `make sim-scan-shift` |
-| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL; on the final netlist 84 of 84 at zero delay and 90 of 90 with the routed delays of SS and of FF; pulses exactly one source period apart; shortest switchover pulse 0.5065 ns (lclk) and 0.5033 ns (rxclk) at SS, 0.5017 and 0.5004 ns at FF | `signoff_2` (RTL, zero delay); `occ_sim_2`, scripts of commit 60c1990 (routed delays) |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; 4,269 pins match the DEF, model port timing within 1.51 ps of the routed block | `signoff_2`, `make views views-check` |
-| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `signoff_2`, sign-off's gatesim check |
-| Coverage | 90% lines and branches | 99.2% and 98.4% | `signoff_2`, sign-off's coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_2`, sign-off's mutants check |
+| Transmit throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2` (commit 05349e4), bench `workload` in sign-off's bench check |
+| Receive throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2` (commit 05349e4), bench `workload` |
+| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2` (commit 05349e4), bench `lo_latency` and sign-off's gate-level simulation |
+| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2` (commit 05349e4), bench `lo_latency` and sign-off's gate-level simulation |
+| Setup at 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803.3 ps in shift; transmit CRC +135.6 ps, replay read to the PHY port +703.1 ps, elastic-buffer read into the receive CRC +117.5 ps (flow's report at SS) | `signoff_2` (commit 05349e4), sign-off's slack check |
+| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT and +12.2 ps at SS | `signoff_2` (commit 05349e4), sign-off's slack check |
+| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; port-register skew of lclk 23.4 ps at SS against 50 ps, clock slew 36.6 ps against 60 ps | `signoff_2` (commit 05349e4), `make check-clock-tree` and sign-off's clocks check |
+| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2, goal at most 44,103), core 290.52 x 145.26 um | `signoff_2` (commit 05349e4), sign-off's placement check and goal |
+| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells); 63,768 in the final database with the clock trees and hold buffers | placement of commit e3045e0; `signoff_2` (commit 05349e4) |
+| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core in the final database | placement of commit e3045e0; `signoff_2` (commit 05349e4) |
+| SLVT share | at most 28% | 1.9% of 63,768 cells | `signoff_2` (commit 05349e4), `make check-final` |
+| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes | `signoff_2` (commit 05349e4), `make check-final` |
+| Static IR drop | 2% per rail | 1.40% on VDD and 1.63% on VSS | `signoff_2` (commit 05349e4), sign-off's ir check |
+| DRC and LVS | clean | DRC clean, LVS clean, no router violation | `signoff_2` (commit 05349e4) |
+| Power on the workload | reported | 158.0 mW at 1.0 GHz, TT (111.0 mW of it in the SRAMs) | `signoff_2` (commit 05349e4), sign-off's power check |
+| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist | `signoff_2` (commit 05349e4), `make sim-scan-shift` |
+| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL; on the final netlist 84 of 84 at zero delay and 90 of 90 with the routed delays of SS and of FF; pulses exactly one source period apart; shortest switchover pulse 0.5065 ns (lclk) and 0.5033 ns (rxclk) at SS, 0.5017 and 0.5004 ns at FF | `signoff_2` (commit 05349e4; RTL, zero delay); `occ_sim_2`, scripts of commit 60c1990 (routed delays) |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; 4,269 pins match the DEF, model port timing within 1.51 ps of the routed block | `signoff_2` (commit 05349e4), `make views views-check` |
+| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `signoff_2` (commit 05349e4), sign-off's gatesim check |
+| Coverage | 90% lines and branches | 99.2% and 98.4% | `signoff_2` (commit 05349e4), sign-off's coverage check |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_2` (commit 05349e4), sign-off's mutants check |
 
 Closed: every target above, in every mode at every corner that the
 specification names. Open: nothing on the pending list. Weaknesses that stay
 listed: the one surviving mutant (an inverted test enable of the APB
 status-copy clock gate, which no port can show; verification document,
 section "Mutation check"), the notes that sign-off prints on what it leaves
-out (`runs/signoff_2.rst`), and what the routed SDF simulation cannot
-annotate (clocking document).
+out (`runs/signoff_2.rst`), what the routed SDF simulation cannot
+annotate (clocking document), the read-back of the standalone SDC made only
+in run `views_1` on the previous flow's database (doc/integration.rst), and
+a hold margin of only +2.0 ps at FF. Not run on the database that `signoff_3`
+rebuilt: its sign-off verdict (stopped before the clock and constraint
+checks) and a release run.
 
 ## Use
 
