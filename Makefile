@@ -61,6 +61,7 @@ signoff: gds flow-picture-routed
 	$(MAKE) own-checks own-checks-fail || status=1; \
 	$(MAKE) -j 2 views || status=1; \
 	$(MAKE) views-check views-check-fail || status=1; \
+	$(MAKE) views-sdc-check views-sdc-check-fail || status=1; \
 	wait $$run || status=1; \
 	tail -n 80 $(SIGNOFF_DIR)/full.log; \
 	exit $$status

@@ -403,13 +403,22 @@ into plain commands. Each port delay
 counts from the clock pin of the register nearest the mean arrival at all
 three corners (``-reference_pin``), so the file holds for any corner of this
 layout. The first line names the script, and the script stops if the file
-would contain a ``source`` command or an absolute path. Read back at SS and FF,
-the func and capture files give the same setup and hold WNS and TNS as the
-flow's mode reports (hold WNS -13.46 ps, TNS -157.94 ps at FF). The shift file
-gave a hold TNS of -74.17 ps against -74.85 ps, because its reference pins
-are chosen over three corners instead of two. That comparison was made once,
-in run ``views_1`` on the routed database of the previous flow, and has not
-been repeated on the final database.
+would contain a ``source`` command or an absolute path.
+
+``make views-sdc-check`` (``scripts/check_sdc_readback.py``, part of
+``make signoff``) reads each standalone file back the way a chip team would:
+``sta`` with the SS and FF libraries, the delivered netlist
+``cxl_arbmux.v`` and ``cxl_arbmux.spef``, and ``cxl_arbmux_MODE.sdc``. Beside
+it, ``openroad`` reads the routed database with the project's own
+``constraints/MODE.sdc``, as the flow's mode reports do. For setup at SS and
+hold at FF, both sessions give the worst slack of every timed endpoint; the
+check fails when an endpoint is timed on one side only or when its slack
+differs by more than 1 ps. ``make views-sdc-check-fail`` lowers the hold
+uncertainty of ``lclk`` by 5 ps and deletes the constraints of the output
+``apb_prdata[0]`` in a copy of the func file (``tests/cases/sdc_bad.txt``),
+and the check must report both. The check covers the timed endpoints and
+their slacks; it does not compare exceptions path by path, nor the TT corner,
+which neither session loads.
 
 Each timing model is written in a session that loads only its own corner's
 libraries, because with several corners loaded the fast model takes the slow

@@ -1,4 +1,4 @@
-.PHONY: views views-check views-check-fail views-force
+.PHONY: views views-check views-check-fail views-sdc-check views-sdc-check-fail views-force
 
 VIEWS_DB     ?= build/flow/6_final.odb
 VIEWS_GDS    ?= $(dir $(VIEWS_DB))6_final.gds
@@ -58,3 +58,18 @@ views-check-fail: views
 		--bad tests/cases/views_bad.txt > $(VIEWS_DIR)/check_bad.log 2>&1
 	grep "FAIL pin ll_io_tx_data\[7\] layer" $(VIEWS_DIR)/check_bad.log
 	grep "FAIL SS ll_io_tx_data\[7\] setup slack" $(VIEWS_DIR)/check_bad.log
+
+# each standalone SDC read back by sta on the delivered netlist and SPEF must
+# time the same endpoints as the routed block under the project's constraints,
+# each within 1 ps, for setup at SS and hold at FF
+views-sdc-check: views
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_sdc_readback.py --views $(VIEWS_DIR) --db $(VIEWS_DB) \
+		--work $(VIEWS_DIR)/readback > $(VIEWS_DIR)/readback.log 2>&1; \
+		status=$$?; cat $(VIEWS_DIR)/readback.log; exit $$status
+
+# less hold uncertainty and one output port left unconstrained must both be caught
+views-sdc-check-fail: views
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/check_sdc_readback.py --views $(VIEWS_DIR) --db $(VIEWS_DB) \
+		--work $(VIEWS_DIR)/readback_bad --bad tests/cases/sdc_bad.txt > $(VIEWS_DIR)/readback_bad.log 2>&1
+	grep "FAIL func hold .*block .* standalone" $(VIEWS_DIR)/readback_bad.log
+	grep "FAIL func setup apb_prdata\[0\]: timed in the block only" $(VIEWS_DIR)/readback_bad.log

@@ -249,3 +249,11 @@ routing.
      -
      - 0 (complete route: 16,012, 2,332, 1,682, 39, 2, 2, 0); DRC and LVS checks pass
      - as in signoff_2
+   * - :doc:`readback_1`
+     - standalone SDC of func, shift and capture read back by ``sta`` on the delivered netlist and SPEF of the database rebuilt by signoff_3: every endpoint slack equal to the block's under the project's constraints; the copy made wrong fails
+     - +18.9 ps (OpenSTA)
+     - 0
+     - +1.8 ps (OpenSTA)
+     -
+     -
+     -

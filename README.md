@@ -122,7 +122,7 @@ whole `signoff run` with `--record`, which writes `runs/signoff.csv`, and the
 own scripts on the final database and netlist: `make check-clock-tree`,
 `make check-final` (pins, layers, chains, SLVT share and utilization),
 `make sim-scan-shift`, `make sim-occ-netlist`, the CI simulations, and the
-hand-off views with their check (`make views views-check`). Each stage saves
+hand-off views with their checks (`make views views-check views-sdc-check`). Each stage saves
 its database under `build/flow` and is redone only when the content of its
 inputs changes. `make gds FLOW_ECO=0` takes the routed database without the
 ECO.
@@ -132,7 +132,10 @@ ECO.
 physical cells, the SPEF, standalone SDC for func, shift and capture, and a
 Liberty timing model at SS, TT and FF, each written in a session of its own.
 `make views-check` holds the abstract's pins to the routed DEF and each
-model's port timing to the routed block (doc/integration.rst).
+model's port timing to the routed block, and `make views-sdc-check` reads each
+standalone SDC back in `sta` on the delivered netlist and SPEF and holds every
+endpoint's slack to the routed block's under the project's own constraints
+(doc/integration.rst).
 `make model` runs the Murphi models (outside CI, needs the `rumur` package)
 and `make bench` the bench alone.
 
