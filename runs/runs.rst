@@ -257,3 +257,19 @@ routing.
      -
      -
      -
+   * - :doc:`signoff_4`
+     - ``make signoff`` on commit 8a712dd (release 1.0), on the database rebuilt by signoff_3: SIGNOFF PASS, 28 checks pass, every figure as in signoff_2; own scripts all pass, the SDC read-back among them; ``make signoff`` exit 0
+     - +18.9 ps
+     - 0
+     - +2.0 ps (sign-off's)
+     -
+     - 0 (DRC clean, LVS clean)
+     - 63,768 cells, 55.3%
+   * - :doc:`release_2`
+     - release run (``signoff run --release``) on the database of signoff_4, commit 8a712dd: SIGNOFF PASS with the release bars, 29 checks pass, record 19 of 19
+     - +18.9 ps
+     - 0
+     - +2.0 ps (sign-off's)
+     -
+     - 0 (DRC clean, LVS clean)
+     - figures of ``signoff_4``

@@ -14,34 +14,28 @@ closed in functional, scan shift and at-speed capture modes.
 The final database after the ECO (run `eco_3`, scripts of commit af758cb,
 picture by `make flow-picture-routed`), clock cells in red.
 
-**Status: signed off.** One `make signoff` (run `signoff_2`) gave
-**SIGNOFF PASS** on the final database in func, shift and capture at SS, TT
-and FF: 28 checks pass, and frozen, antenna (the kit has no antenna rules),
-rebuilt, levels, faults and record (whose figures that run wrote to
-`runs/signoff.csv`) have nothing to judge. `signoff/pending` is empty. The own
-scripts passed on the same database and netlist, except that the copy of the
-SDF clock-controller simulation that is made wrong on purpose no longer
-failed; that check was made stronger in commit 60c1990 and then passed and
-failed as required on the same netlist (run `occ_sim_2`). The RTL is frozen
-as of commit 0fdf3a9.
+**Status: signed off.** One `make signoff` on commit 8a712dd (run
+`signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
+capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
+antenna rules), rebuilt, levels, faults and record (whose figures that run
+wrote to `runs/signoff.csv`) have nothing to judge. Every own script passed on
+the same database and netlist, each failing copy failed, and `make signoff`
+ended with exit status 0. The release run on the same database (run
+`release_2`) gave SIGNOFF PASS with the release bars, 29 checks passing.
+`signoff/pending` is empty. The RTL is frozen as of commit 0fdf3a9.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from run `signoff_2`: one
-`make signoff` with `--record` on commit d281a82 with the pending list
-emptied (committed unchanged as commit 05349e4), which gave SIGNOFF PASS,
-and the release run `signoff run --release` on the same database after
-commit 60c1990 (run `release_1`), which gave SIGNOFF PASS with the release
-bars. The commits after 05349e4 strengthen the clock-controller SDF check
-(60c1990, run again on the same netlist in `occ_sim_2`), limit the views'
-latency report to registers (2ca9493) and add records and documents; none
-changes the design, the constraints, a flow stage or the sign-off
-configuration. Run `signoff_3` rebuilt the same final database from an empty
-build folder on another build machine at commit e28c08b, with the same
-router, ECO and critical-path figures, and every own script passed on it; its
-sign-off run was stopped at the session's end after 26 checks had passed,
-before the clock and constraint checks, so it gave no verdict
-(`runs/signoff_3.rst`).
+Release 1.0 is tagged `v1.0`. Its figures come from run `signoff_4`, one
+`make signoff` with `--record` on commit 8a712dd, and from the release run
+`signoff run --release` on the same database (run `release_2`). The tagged
+commit differs from 8a712dd only in the README and the records under `runs/`.
+The final database was rebuilt from an empty build folder by the committed
+files (run `signoff_3`, commit e28c08b, same design, constraints, flow
+scripts and sign-off configuration), and every figure of `signoff_4` equals
+that of `signoff_2`, the first whole run on the same flow on an earlier build
+machine (commit 05349e4), whose `runs/signoff.csv` `signoff_4` rewrote
+unchanged.
 
 Delivered, each built by `make views` from the final database and none
 committed: the routed GDS with fill, the LEF abstract (pins on the north,
@@ -50,56 +44,55 @@ final netlist with and without the physical-only cells, SPEF, standalone SDC
 for func, shift and capture, and Liberty timing models at SS, TT and FF, each
 corner written in a session of its own. Also delivered: the clock-controller
 simulation on the RTL and on the final netlist with the routed delays of SS
-and FF, and the integration notes (doc/integration.rst).
+and FF, the read-back of each standalone SDC in `sta` on the delivered
+netlist and SPEF (`make views-sdc-check`), and the integration notes
+(doc/integration.rst).
 
 Open: nothing on the pending list. Listed weaknesses: the one surviving
 mutant (verification document, section "Mutation check"); what the sign-off
-command's notes say it leaves out (`runs/signoff_2.rst`); what the routed SDF
-simulation of the clock controllers cannot annotate (clocking document); and
-the read-back of the standalone SDC against the flow's mode reports, made
-only in run `views_1` on the previous flow's database (doc/integration.rst).
+command's notes say it leaves out (`runs/signoff_2.rst`, the same notes in
+`signoff_4`); what the routed SDF simulation of the clock controllers cannot
+annotate (clocking document); and a hold margin of only +2.0 ps at FF, which a
+chip-level flat timing run would read as a miss if it saw hold inside the
+block more than 2 ps worse than the block's own run does.
 
 ## Targets and results
 
-Figures from run `signoff_2` (`make signoff`; sign-off command, own scripts
-and views on the final database of `eco_3`, flow scripts of commit af758cb,
-sign-off configuration of commit 05349e4) unless another run is named.
+Figures from run `signoff_4` (`make signoff` on commit 8a712dd: sign-off
+command, own scripts and views on the final database of `eco_3` as rebuilt by
+`signoff_3`) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Transmit throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2` (commit 05349e4), bench `workload` in sign-off's bench check |
-| Receive throughput | 64.0 GB/s | 64.00 GB/s | `signoff_2` (commit 05349e4), bench `workload` |
-| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2` (commit 05349e4), bench `lo_latency` and sign-off's gate-level simulation |
-| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_2` (commit 05349e4), bench `lo_latency` and sign-off's gate-level simulation |
-| Setup at 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803.3 ps in shift; transmit CRC +135.6 ps, replay read to the PHY port +703.1 ps, elastic-buffer read into the receive CRC +117.5 ps (flow's report at SS) | `signoff_2` (commit 05349e4), sign-off's slack check |
-| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT and +12.2 ps at SS | `signoff_2` (commit 05349e4), sign-off's slack check |
-| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; port-register skew of lclk 23.4 ps at SS against 50 ps, clock slew 36.6 ps against 60 ps | `signoff_2` (commit 05349e4), `make check-clock-tree` and sign-off's clocks check |
-| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2, goal at most 44,103), core 290.52 x 145.26 um | `signoff_2` (commit 05349e4), sign-off's placement check and goal |
-| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells); 63,768 in the final database with the clock trees and hold buffers | placement of commit e3045e0; `signoff_2` (commit 05349e4) |
-| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core in the final database | placement of commit e3045e0; `signoff_2` (commit 05349e4) |
-| SLVT share | at most 28% | 1.9% of 63,768 cells | `signoff_2` (commit 05349e4), `make check-final` |
-| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes | `signoff_2` (commit 05349e4), `make check-final` |
-| Static IR drop | 2% per rail | 1.40% on VDD and 1.63% on VSS | `signoff_2` (commit 05349e4), sign-off's ir check |
-| DRC and LVS | clean | DRC clean, LVS clean, no router violation | `signoff_2` (commit 05349e4) |
-| Power on the workload | reported | 158.0 mW at 1.0 GHz, TT (111.0 mW of it in the SRAMs) | `signoff_2` (commit 05349e4), sign-off's power check |
-| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist | `signoff_2` (commit 05349e4), `make sim-scan-shift` |
-| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL; on the final netlist 84 of 84 at zero delay and 90 of 90 with the routed delays of SS and of FF; pulses exactly one source period apart; shortest switchover pulse 0.5065 ns (lclk) and 0.5033 ns (rxclk) at SS, 0.5017 and 0.5004 ns at FF | `signoff_2` (commit 05349e4; RTL, zero delay); `occ_sim_2`, scripts of commit 60c1990 (routed delays) |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; 4,269 pins match the DEF, model port timing within 1.51 ps of the routed block | `signoff_2` (commit 05349e4), `make views views-check` |
-| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `signoff_2` (commit 05349e4), sign-off's gatesim check |
-| Coverage | 90% lines and branches | 99.2% and 98.4% | `signoff_2` (commit 05349e4), sign-off's coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_2` (commit 05349e4), sign-off's mutants check |
+| Transmit throughput | 64.0 GB/s | 64.00 GB/s | `signoff_4` (commit 8a712dd), bench `workload` in sign-off's bench check |
+| Receive throughput | 64.0 GB/s | 64.00 GB/s | `signoff_4` (commit 8a712dd), bench `workload` |
+| Transmit latency (half-flit to its CRC at the PHY) | at most 6 cycles | 4 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_4` (commit 8a712dd), bench `lo_latency` and sign-off's gate-level simulation |
+| Receive latency (elastic-buffer read to link layer) | at most 6 cycles | 5 cycles on the RTL; the bench's bound also holds on the final netlist | `signoff_4` (commit 8a712dd), bench `lo_latency` and sign-off's gate-level simulation |
+| Setup at 1.0 GHz | slack at least 0 in every mode | +18.9 ps in func and capture at SS, +131.5 ps at TT, +185.5 ps at FF, +803.3 ps in shift; transmit CRC +135.6 ps, replay read to the PHY port +703.1 ps, elastic-buffer read into the receive CRC +117.5 ps (flow's report at SS) | `signoff_4` (commit 8a712dd), sign-off's slack check |
+| Hold at FF and TT | slack at least 0 in every mode | +2.0 ps at FF in func and capture, +2.6 ps in shift, at least +10.1 ps at TT and +12.2 ps at SS | `signoff_4` (commit 8a712dd), sign-off's slack check |
+| Skew and insertion delay of lclk and rxclk, controllers included | 80 ps and 350 ps | lclk 259.9 to 313.9 ps (skew 54.0 ps) at SS and 172.2 to 210.5 ps (38.3 ps) at FF, rxclk 294.9 to 311.0 ps (16.2 ps) at SS, 12 of 12 trees pass in func, shift and capture; port-register skew of lclk 23.4 ps at SS against 50 ps, clock slew 36.6 ps against 60 ps | `signoff_4` (commit 8a712dd), `make check-clock-tree` and sign-off's clocks check |
+| Outline | 2:1 at 50% starting utilization | die 294.84 x 149.58 um (44,102 um2, goal at most 44,103), core 290.52 x 145.26 um | `signoff_4` (commit 8a712dd), sign-off's placement check and goal |
+| Placed cells | about 50,000 | 50,616 after placement (with 547 tie cells); 63,768 in the final database with the clock trees and hold buffers | placement of commit e3045e0; `signoff_4` (commit 8a712dd) |
+| Utilization | starts at 50% | 51.6% after placement, 55.3% of the core in the final database | placement of commit e3045e0; `signoff_4` (commit 8a712dd) |
+| SLVT share | at most 28% | 1.9% of 63,768 cells | `signoff_4` (commit 8a712dd), `make check-final` |
+| Pins, layers, macro orientation | north, south and west edges, M1 to M7, R0 and MY | passes | `signoff_4` (commit 8a712dd), `make check-final` |
+| Static IR drop | 2% per rail | 1.40% on VDD and 1.63% on VSS | `signoff_4` (commit 8a712dd), sign-off's ir check |
+| DRC and LVS | clean | DRC clean, LVS clean, no router violation | `signoff_4` (commit 8a712dd) |
+| Power on the workload | reported | 158.0 mW at 1.0 GHz, TT (the breakdown of `signoff_2`, whose total was the same, put 111.0 mW of it in the SRAMs) | `signoff_4` (commit 8a712dd), sign-off's power check |
+| Scan shift through every chain | every chain gives its input back | 16 of 16 chains (149 to 721 flops) on the final netlist | `signoff_4` (commit 8a712dd), `make sim-scan-shift` |
+| Clock-controller simulation | two pulses 1.0 ns apart, no pulse shorter than half a period | 42 of 42 checks on the RTL; on the final netlist 84 of 84 at zero delay and 90 of 90 with the routed delays of SS and of FF; pulses exactly one source period apart; shortest switchover pulse 0.5065 ns (lclk) and 0.5033 ns (rxclk) at SS, 0.5017 and 0.5004 ns at FF | `signoff_4` (commit 8a712dd), `make sim-occ sim-occ-netlist sim-occ-netlist-sdf` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | built by `make views`; 4,269 pins match the DEF, model port timing within 1.51 ps of the routed block; each standalone SDC read back in `sta` on the delivered netlist and SPEF times the same 52,378 (func), 13,565 (shift) and 52,381 (capture) endpoint checks as the routed block, every slack equal | `signoff_4` (commit 8a712dd), `make views views-check views-sdc-check` |
+| Gate-level simulation | every bench test on both netlists | 20 of 20 items | `signoff_4` (commit 8a712dd), sign-off's gatesim check |
+| Coverage | 90% lines and branches | 99.2% and 98.4% | `signoff_4` (commit 8a712dd), sign-off's coverage check |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_4` (commit 8a712dd), sign-off's mutants check |
 
 Closed: every target above, in every mode at every corner that the
 specification names. Open: nothing on the pending list. Weaknesses that stay
 listed: the one surviving mutant (an inverted test enable of the APB
 status-copy clock gate, which no port can show; verification document,
 section "Mutation check"), the notes that sign-off prints on what it leaves
-out (`runs/signoff_2.rst`), what the routed SDF simulation cannot
-annotate (clocking document), the read-back of the standalone SDC made only
-in run `views_1` on the previous flow's database (doc/integration.rst), and
-a hold margin of only +2.0 ps at FF. Not run on the database that `signoff_3`
-rebuilt: its sign-off verdict (stopped before the clock and constraint
-checks) and a release run.
+out (`runs/signoff_2.rst`), what the routed SDF simulation cannot annotate
+(clocking document), and a hold margin of only +2.0 ps at FF.
 
 ## Use
 
