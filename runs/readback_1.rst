@@ -40,6 +40,12 @@ failed as it must, in 3 min 12 s::
    FAIL func: 24169 endpoint slacks outside the tolerance in all
    check_sdc_readback: FAIL, 13 problems
 
+In the summary lines, "endpoints" counts path ends, one for each endpoint
+in each path group, so an endpoint that two clocks capture counts twice
+(26,386 + 26,177 = 52,563 in func); "endpoint checks compared" counts the
+distinct pairs of check and endpoint (52,378 in func), each with its worst
+slack, and that is the figure the other documents quote.
+
 The hold figure of 1.793 ps at FF is the flow's reading with OpenSTA, the
 same in both sessions; sign-off's slack check gave +2.0 ps on the same
 database in ``signoff_2``. The shift file, whose reference pins are chosen

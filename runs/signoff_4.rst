@@ -107,7 +107,47 @@ Every item figure read off ``report.json`` equals the one that
      - 99.2% lines, 98.4% branches; 29 of 30 mutants (the survivor as in ``signoff_2``) and 20 of 20
        control mutants
 
-The command's notes are those that ``runs/signoff_2.rst`` lists.
+The command's notes, as it printed them (long lines cut; the two notes that
+the equivalence and macros checks repeat are shown once)::
+
+   the design has 42595 of the 100000 cells planned
+   constant outputs that are listed: 16
+   unread inputs that are listed: 24
+   compared only with scan_en = 0
+   outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   16 points in constant functions, or in code that constants switch off, are not counted
+   crossings inside fakeregfile_64x64, which takes unrelated clocks, are not seen
+   mode shift only shifts scan chains, and was not searched
+   an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   listed with a reason, and not verified: other/u_occ_lclk.scan_enable
+   structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeregfile_64x64
+   asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   not a full proof: 224 of 36894 compare points rest on 20000 random cycles (...)
+   activity comes from a run without cell delays, so glitch power is left out
+   the power of fakeregfile_64x64, fakeram_256x128 is only what Liberty and power.macro_mw state,
+     if anything, so power and IR drop are estimates
+   neither Liberty nor the SDC limits fanout
+   paths that touch fakeram_256x128, fakeregfile_64x64 are estimates: the timing views are typical only
+   one set of RC rules serves the slow and the fast corner
+   all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins,
+     unused reads or order of words, or scan mode
+   survivor 20 (all): rtl/clock_gate.v:8: u_rx_flit_check.g_hold[0].u_hold_gate.test_enable inverted
+     at pin SE of u_apb_regs.u_status_gate.u_icg
+   the deck ran on 90 of the die's 450 windows; --seed draws others
+   41636 markers lie in 16 rules that stock blocks break too, and are not judged
+   static, with ideal supplies: VDD over its 27 pin shapes on M7; VSS over its 27 pin shapes on M7
+   nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   timed by set_max_delay alone, with no port budget: lrst_n, phy_link_up, presetn, rxrst_n
+   the design's flow.sdc names constraints/shift.sdc, constraints/capture.sdc, which the main [[mode]]
+     does not list
+
+The "cells planned" note takes the limit ``cells = 100000`` of the limits
+file, which that file gives as a ceiling of twice the planned 50,000 placed
+cells, as the planned size; the size item reads "42595 cells (at most
+1.5e+05), buffers and ties aside; 100000 planned" and passes. The final
+database holds 63,768 placed cells with the clock trees and hold buffers. These notes are the sign-off command's statement of what it leaves
+out or estimates; none is a failed item.
 
 Own scripts under the same ``make signoff``
 -------------------------------------------
@@ -129,7 +169,8 @@ Own scripts under the same ``make signoff``
    make views-check              check_views: PASS, 4269 pins; model port timing within 1.51 ps (SS),
                                  1.40 ps (TT), 1.31 ps (FF); tolerance 2.0 ps
    make views-check-fail         FAIL pin ll_io_tx_data[7] layer, FAIL SS ll_io_tx_data[7] setup slack (as required)
-   make views-sdc-check          func: 52378, shift: 13565, capture: 52381 endpoint checks compared, all equal;
+   make views-sdc-check          func: 52378, shift: 13565, capture: 52381 endpoint checks (unique pairs of
+                                 check and endpoint) compared, all equal;
                                  check_sdc_readback: PASS
    make views-sdc-check-fail     FAIL func hold ... block ... standalone, FAIL func setup apb_prdata[0]:
                                  timed in the block only (as required)

@@ -50,8 +50,8 @@ netlist and SPEF (`make views-sdc-check`), and the integration notes
 
 Open: nothing on the pending list. Listed weaknesses: the one surviving
 mutant (verification document, section "Mutation check"); what the sign-off
-command's notes say it leaves out (`runs/signoff_2.rst`, the same notes in
-`signoff_4`); what the routed SDF simulation of the clock controllers cannot
+command's notes say it leaves out or estimates (listed in
+`runs/signoff_4.rst`); what the routed SDF simulation of the clock controllers cannot
 annotate (clocking document); and a hold margin of only +2.0 ps at FF, which a
 chip-level flat timing run would read as a miss if it saw hold inside the
 block more than 2 ps worse than the block's own run does.
@@ -91,7 +91,7 @@ specification names. Open: nothing on the pending list. Weaknesses that stay
 listed: the one surviving mutant (an inverted test enable of the APB
 status-copy clock gate, which no port can show; verification document,
 section "Mutation check"), the notes that sign-off prints on what it leaves
-out (`runs/signoff_2.rst`), what the routed SDF simulation cannot annotate
+out (`runs/signoff_4.rst`), what the routed SDF simulation cannot annotate
 (clocking document), and a hold margin of only +2.0 ps at FF.
 
 ## Use
