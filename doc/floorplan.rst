@@ -575,5 +575,43 @@ which reads the database of the stage before it and writes its own under
      -
      - Synthesis through global placement, ``signoff run --early``, the floorplan check, and the check on ``tests/cases/flow_settings_m8.mk``, which must fail
 
+Release 1.1 is a functional ECO on the final database of release 1.0. Its
+stages write under ``build/eco`` and leave ``build/flow`` as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``eco-src``, ``eco-synth``
+     - ``eco/*.patch``, ``eco/config.mk``
+     - ``src/``, ``orfs/results/.../1_2_yosys.v``
+     - Patched copy of the RTL and testbench, synthesis of the patched RTL with the settings of ``synth``
+   * - ``eco-plan``
+     - ``eco/rtl_changes.py``, ``eco/eco_netlist.py``
+     - ``flow/eco_plan.tcl``
+     - Registers whose next state changes, from both RTL trees; new gates from the patched netlist; every changed and new register input proved equal to the patched netlist by ABC
+   * - ``eco-place``
+     - ``eco/eco.tcl``
+     - ``flow/1_eco_place.odb``
+     - New cells and rewired pins by name, each new register an SDFH on the clock leaf and in the chain of the register it is stitched ahead of, fill taken out in 6 um by three rows around each new cell, placement with every start cell locked, incremental global route
+   * - ``eco-route``
+     - ``eco/boundary_nets.py``, ``eco/eco_route.tcl``
+     - ``flow/2_eco_route.odb``
+     - Wires removed from the changed nets and from the kept nets with an end on a gcell line on one of their own pins, incremental detailed route
+   * - ``eco-gds``
+     - ``flow/finish.tcl``
+     - ``flow/6_final.*``
+     - Filler cells, final database and DEF, extraction, GDS, a report for each mode, as in ``gds``
+
+A kept wire is stored in pieces split where the router's workers met. Where a
+piece ends on a gcell line on a pin shape of its own net, such as the M2 part
+of an SDFH scan pin, an incremental route reads that end as a connection to
+the pin. If every access point of the pin lies on the other side of the line,
+the router stops with DRT-1231, so those few nets are routed again with the
+change.
+
 Both corners are loaded in every session (SS for setup, FF for hold). The SRAMs
 have only a typical view, which serves both corners under a 10% derate.

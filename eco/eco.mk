@@ -40,6 +40,9 @@ eco-synth: $(ECO_NETLIST)
 ECO_RELEASE = build/flow
 ECO_FLOW    = $(ECO_DIR)/flow
 ECO_ENV     = ECO_START=$(ECO_RELEASE)/6_final.odb ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl ECO_DIR=$(ECO_FLOW)
+# the finishing stage runs make again with FLOW_DIR set to the ECO's folder,
+# which the ECO's own stages do not read, so their keys leave it out
+ECO_KEY_ENV = $(filter-out FLOW_DIR=%,$(ROUTE_ENV))
 
 .PHONY: eco-plan eco-plan-fail eco-place eco-route eco-gds
 
@@ -71,7 +74,7 @@ $(ECO_FLOW)/eco_plan.tcl: $(ECO_DIR)/plan.key
 eco-plan: $(ECO_FLOW)/eco_plan.tcl
 
 $(ECO_DIR)/place.key: $(ECO_FLOW)/eco_plan.tcl flow-force
-	$(call flow_key,$(ECO_FLOW)/eco_plan.tcl $(ECO_RELEASE)/6_final.odb eco/eco.tcl flow/libraries.tcl flow/checks.tcl,$(ROUTE_ENV))
+	$(call flow_key,$(ECO_FLOW)/eco_plan.tcl $(ECO_RELEASE)/6_final.odb eco/eco.tcl flow/libraries.tcl flow/checks.tcl,$(ECO_KEY_ENV))
 
 $(ECO_FLOW)/1_eco_place.odb: $(ECO_DIR)/place.key
 	env $(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/1_eco_place.log eco/eco.tcl
@@ -79,10 +82,13 @@ $(ECO_FLOW)/1_eco_place.odb: $(ECO_DIR)/place.key
 eco-place: $(ECO_FLOW)/1_eco_place.odb
 
 $(ECO_DIR)/route.key: $(ECO_FLOW)/1_eco_place.odb flow-force
-	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb eco/eco_route.tcl flow/libraries.tcl,$(ROUTE_ENV))
+	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
 
 $(ECO_FLOW)/2_eco_route.odb: $(ECO_DIR)/route.key
-	env $(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/2_eco_route.log eco/eco_route.tcl
+	openroad -python -exit eco/boundary_nets.py $(ECO_FLOW)/1_eco_place.odb $(ECO_FLOW)/eco_nets.txt \
+		$(ECO_FLOW)/eco_boundary_nets.txt $(ECO_FLOW)/reports/eco_boundary_nets.txt
+	env $(ECO_ENV) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/2_eco_route.log \
+		$(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/2_eco_route.log eco/eco_route.tcl
 
 eco-route: $(ECO_FLOW)/2_eco_route.odb
 

@@ -8,6 +8,7 @@ patience = 3
 [vars]
 design_json = "build/eco/design.json"
 layout = "build/eco/flow"
+start = "build/flow/6_final.odb"
 
 [files]
 synth = "build/eco/orfs/results/asap7/cxl_arbmux/base/1_2_yosys.v"
@@ -17,6 +18,6 @@ gds = "$layout/6_final.gds"
 # the functional ECO starts from release 1.0's final database and keeps its
 # pins, their order, the outline and every placed cell
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$start"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the final database of release 1.0"
