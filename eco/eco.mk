@@ -41,8 +41,9 @@ ECO_RELEASE = build/flow
 ECO_FLOW    = $(ECO_DIR)/flow
 ECO_ENV     = ECO_START=$(ECO_RELEASE)/6_final.odb ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl ECO_DIR=$(ECO_FLOW)
 # the finishing stage runs make again with FLOW_DIR set to the ECO's folder,
-# which the ECO's own stages do not read, so their keys leave it out
-ECO_KEY_ENV = $(filter-out FLOW_DIR=%,$(ROUTE_ENV))
+# which the ECO's own stages do not read, so their keys leave it and the
+# netlist path derived from it out
+ECO_KEY_ENV = $(filter-out FLOW_DIR=% FLOW_NETLIST=%,$(ROUTE_ENV))
 
 .PHONY: eco-plan eco-plan-fail eco-place eco-route eco-gds
 
@@ -144,3 +145,12 @@ eco-bench-v10-fail: $(ECO_DIR)/design.json
 	! signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -D design_json=$(ECO_DIR)/design_v10.json \
 		--out $(SIGNOFF_DIR)/eco_bench_v10 > $(ECO_DIR)/bench_v10.log 2>&1
 	python3 eco/bench_verdicts.py $(SIGNOFF_DIR)/eco_bench_v10/report.json --fail test=nak_decision test=status_hold
+
+# setup at SS and hold at FF through the ECO's cells, in each mode
+.PHONY: eco-paths
+
+eco-paths: $(ECO_FLOW)/6_final.odb
+	for mode in func capture shift; do \
+		env $(ECO_ENV) FLOW_MODE=$$mode $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/eco_paths_$$mode.log eco/eco_paths.tcl || exit 1; \
+	done
+	grep -h -A4 "Slack" $(ECO_FLOW)/reports/eco_paths_*.rpt | grep -E "MET|VIOLATED" | sort -k4 -n | head -4
