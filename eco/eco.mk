@@ -85,18 +85,48 @@ eco-place: $(ECO_FLOW)/1_eco_place.odb
 $(ECO_DIR)/route.key: $(ECO_FLOW)/1_eco_place.odb flow-force
 	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
 
+# $(1) database routed, $(2) its list of changed nets, $(3) database written
+define eco_route
+	openroad -python -exit eco/boundary_nets.py $(ECO_FLOW)/$(1).odb $(ECO_FLOW)/$(2) \
+		$(ECO_FLOW)/$(3)_boundary_nets.txt $(ECO_FLOW)/reports/$(3)_boundary_nets.txt
+	env $(ECO_ENV) ECO_ROUTE_FROM=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_TO=$(3) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/$(3).log \
+		$(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/$(3).log eco/eco_route.tcl
+endef
+
 $(ECO_FLOW)/2_eco_route.odb: $(ECO_DIR)/route.key
-	openroad -python -exit eco/boundary_nets.py $(ECO_FLOW)/1_eco_place.odb $(ECO_FLOW)/eco_nets.txt \
-		$(ECO_FLOW)/eco_boundary_nets.txt $(ECO_FLOW)/reports/eco_boundary_nets.txt
-	env $(ECO_ENV) ECO_ROUTE_LOG=$(ECO_FLOW)/logs/2_eco_route.log \
-		$(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/2_eco_route.log eco/eco_route.tcl
+	$(call eco_route,1_eco_place,eco_nets.txt,2_eco_route)
 
 eco-route: $(ECO_FLOW)/2_eco_route.odb
 
-# fill, final database, GDS and mode reports by release 1.0's own rules
-ECO_FINISH = FLOW_DIR=$(ECO_FLOW) FINISH_SOURCE=2_eco_route
+# timing repair on the extracted wires of the routed ECO, touching only the
+# ECO's own cells and new buffers, then a route of what the repair changed
+ECO_SETUP_MARGIN = 20
+ECO_HOLD_MARGIN  = 2
 
-eco-gds: $(ECO_FLOW)/2_eco_route.odb
+$(ECO_FLOW)/2_eco_route.spef: $(ECO_FLOW)/2_eco_route.odb eco/eco_extract.tcl
+	env $(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/2_eco_extract.log eco/eco_extract.tcl
+
+$(ECO_DIR)/repair.key: $(ECO_FLOW)/2_eco_route.spef flow-force
+	$(call flow_key,$(ECO_FLOW)/2_eco_route.odb $(ECO_FLOW)/2_eco_route.spef eco/eco_repair.tcl flow/libraries.tcl flow/checks.tcl \
+		constraints/flow.sdc,$(ECO_KEY_ENV) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_FLOW)/3_eco_repair.odb: $(ECO_DIR)/repair.key
+	env $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/3_eco_repair.log eco/eco_repair.tcl
+
+$(ECO_DIR)/route2.key: $(ECO_FLOW)/3_eco_repair.odb flow-force
+	$(call flow_key,$(ECO_FLOW)/3_eco_repair.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
+
+$(ECO_FLOW)/4_eco_route.odb: $(ECO_DIR)/route2.key
+	$(call eco_route,3_eco_repair,eco_repair_nets.txt,4_eco_route)
+
+.PHONY: eco-repair
+eco-repair: $(ECO_FLOW)/4_eco_route.odb
+
+# fill, final database, GDS and mode reports by release 1.0's own rules
+ECO_FINISH = FLOW_DIR=$(ECO_FLOW) FINISH_SOURCE=4_eco_route
+
+eco-gds: $(ECO_FLOW)/4_eco_route.odb
 	$(MAKE) $(ECO_FINISH) $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/reports/6_final_shift.rpt
 
 # Release 1.1 from a clean checkout: release 1.0's database, the ECO on it,

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-read_db $::env(ECO_DIR)/1_eco_place.odb
+read_db $::env(ECO_DIR)/$::env(ECO_ROUTE_FROM).odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M5-$::env(FLOW_MAX_LAYER)
@@ -14,8 +14,8 @@ proc read_names {path} {
     close $channel
     return [expr {$text eq "" ? {} : [split $text "\n"]}]
 }
-set changed [read_names $::env(ECO_DIR)/eco_nets.txt]
-set boundary [read_names $::env(ECO_DIR)/eco_boundary_nets.txt]
+set changed [read_names $::env(ECO_DIR)/$::env(ECO_ROUTE_NETS)]
+set boundary [read_names $::env(ECO_DIR)/$::env(ECO_ROUTE_TO)_boundary_nets.txt]
 proc destroy_wires {names} {
     set block [ord::get_db_block]
     set count 0
@@ -32,7 +32,7 @@ puts "eco: [llength $changed] changed nets, [destroy_wires $changed] of them sti
 puts "eco: [llength $boundary] kept nets with an end on a gcell line on their own pin, [destroy_wires $boundary] wires removed"
 
 # a pin that still stops the route has its net routed again, three times at most
-set violations $::env(ECO_DIR)/eco_drc.rpt
+set violations $::env(ECO_DIR)/$::env(ECO_ROUTE_TO)_drc.rpt
 set restarts {}
 while 1 {
     file delete $violations
@@ -73,7 +73,7 @@ if {[file exists $violations]} {
     close $channel
 }
 puts "eco: router markers $markers"
-write_db $::env(ECO_DIR)/2_eco_route.odb
+write_db $::env(ECO_DIR)/$::env(ECO_ROUTE_TO).odb
 if {$markers != 0} {
     error "eco: detailed route left $markers markers, see $violations"
 }
