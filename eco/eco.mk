@@ -100,7 +100,9 @@ eco-route: $(ECO_FLOW)/2_eco_route.odb
 
 # timing repair on the extracted wires of the routed ECO, touching only the
 # ECO's own cells and new buffers, then a route of what the repair changed
-ECO_SETUP_MARGIN = 20
+# setup margin of the ECO's own cells; restoring the cells of release 1.0
+# that the repair resizes costs about 19 ps (eco11_3)
+ECO_SETUP_MARGIN = 50
 ECO_HOLD_MARGIN  = 2
 
 $(ECO_FLOW)/2_eco_route.spef: $(ECO_FLOW)/2_eco_route.odb eco/eco_extract.tcl
