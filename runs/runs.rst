@@ -273,3 +273,43 @@ routing.
      -
      - 0 (DRC clean, LVS clean)
      - figures of ``signoff_4``
+   * - :doc:`eco11_1`
+     - release 1.1 ECO on release 1.0's final database, commit eb0e82d: change list, placement, route of the 723 changed nets stopped by DRT-1231 on an untouched scan pin
+     -
+     -
+     -
+     -
+     - no database
+     - 459 new cells
+   * - :doc:`bench11_1`
+     - release 1.1 function checks, commit 69fb2ea: bench 18 of 18, coverage and mutants on the patched RTL; the two new runs fail on release 1.0's RTL and its ten runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`model11_1`
+     - ``make model`` on commit 69fb2ea: every run as ``formal/model.mk`` asks, ``pipe_no_request_block`` finds the first fault
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`eco11_2`
+     - release 1.1 ECO (``make eco-gds``, commit eaf12e9): DRT-1231 cause found, 72 kept nets routed with the 723 changed, no restart; frozen check passes
+     - -213.8 ps (flow's reading)
+     - -4,625 ps
+     - +2.2 ps (flow's reading)
+     -
+     - 0 markers
+     - 459 cells added, 0 moved, 928 nets rerouted
+   * - :doc:`eco11_3`
+     - release 1.1 ECO timing repair on the routed ECO (``make eco-gds``, commit e598a36): ECO cells resized and 12 buffers added, release 1.0 cells restored, route of 336 nets, no restart; frozen check passes
+     - -13.6 ps (flow's reading)
+     - -49.7 ps
+     - +1.8 ps (flow's reading)
+     -
+     - 0 markers
+     - 471 cells added, 0 moved, 0 resized, 1,117 nets rerouted

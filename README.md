@@ -11,10 +11,13 @@ closed in functional, scan shift and at-speed capture modes.
 
 ![routed layout](runs/layout_routed.png)
 
-The final database after the ECO (run `eco_3`, scripts of commit af758cb,
-picture by `make flow-picture-routed`), clock cells in red.
+The final database of release 1.0 (scripts of commit 8a712dd, as rebuilt for
+run `signoff_4`), drawn by `make flow-picture-routed` with the picture script
+of commit eb0e82d. Clock cells are red, the hand-built lclk taps and leaf
+buffers and the clock-port buffers among them.
 
-**Status: signed off.** One `make signoff` on commit 8a712dd (run
+**Status: release 1.0 is signed off; release 1.1 is in progress.** For
+release 1.0, one `make signoff` on commit 8a712dd (run
 `signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
 capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
 antenna rules), rebuilt, levels, faults and record (whose figures that run
@@ -26,10 +29,11 @@ ended with exit status 0. The release run on the same database (run
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from run `signoff_4`, one
+Release 1.0 is commit 96e3b95. Its figures come from run `signoff_4`, one
 `make signoff` with `--record` on commit 8a712dd, and from the release run
-`signoff run --release` on the same database (run `release_2`). The tagged
-commit differs from 8a712dd only in the README and the records under `runs/`.
+`signoff run --release` on the same database (run `release_2`). Commit 96e3b95
+differs from 8a712dd only in the README and the records under `runs/`. No
+step of the build reads a tag.
 The final database was rebuilt from an empty build folder by the committed
 files (run `signoff_3`, commit e28c08b, same design, constraints, flow
 scripts and sign-off configuration), and every figure of `signoff_4` equals
@@ -56,7 +60,54 @@ annotate (clocking document); and a hold margin of only +2.0 ps at FF, which a
 chip-level flat timing run would read as a miss if it saw hold inside the
 block more than 2 ps worse than the block's own run does.
 
-## Targets and results
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 corrects three functional faults that a read of release 1.0's
+RTL found (design review document, rows 18 to 20). Each is corrected in the
+RTL patch `eco/rtl.patch` and has a testbench case that fails on release
+1.0's RTL and passes on the patched RTL (run `bench11_1`):
+
+| Fault | Fix | Testbench case |
+|---|---|---|
+| A NAK in a flit-decision cycle let one more new flit out, so the partner counted a sequence error and the window was replayed twice | A requested replay blocks the new grant and the replay grant of its cycle | `nak_decision`: 4 replays and no partner sequence error for four damaged flits (release 1.0: 5 and 1, and a gap at the partner) |
+| A vLSM took a received status while a replay was outstanding | A matched status is held until no replay is requested or running | `status_hold`: `STATUS` polled through a 105-flit replay (release 1.0: `io_state` changes while `replay_active` is high) |
+| A NAK request raised in the cycle of a sent NAK was dropped | The stored request keeps a NAK of that cycle | `nak_decision`: a second NAK within 12 cycles of a lost one (release 1.0: none) |
+
+The patched testbench also checks the link partner's sequence-error count in
+every run, and `make ci` runs it on both RTL trees. On the patched RTL the
+sign-off command's bench (18 of 18), coverage (99.25% lines, 98.44%
+branches) and mutation checks (29 of 30, 20 of 20 control) pass (run
+`bench11_1`); the transmit-pipeline model finds the first fault with
+release 1.0's rule and none with release 1.1's (run `model11_1`).
+
+The ECO is a scripted stage on release 1.0's final database (`make
+eco-gds`). Its change list adds 457 gates and 2 scan registers, each on the
+clock leaf and in the chain of its unit, every changed register input proved
+equal to the patched netlist by ABC. The incremental route's earlier stops
+(DRT-1231) are explained and removed in `runs/eco11_2.rst`. The current
+database (run `eco11_3`, commit e598a36) has a timing repair of the ECO's own
+cells after the first route, and its figures are below, with release 1.0's
+final database before the change (flow's mode reports, SS for setup and FF
+for hold, ps):
+
+| Figure | Release 1.0 | Release 1.1 ECO (`eco11_3`) |
+|---|---|---|
+| Cells added, moved, resized | | 471, 0, 0 (frozen check passes) |
+| Nets rerouted | | 1,117 |
+| Setup, func and capture | +18.9 | -13.6 (TNS -49.7), replay pointer and flit registers |
+| Setup, shift | +803.3 | +803.3 |
+| Hold, func and capture | +2.6 | +1.8 |
+| Hold through the ECO's cells | | at least +40.8 |
+
+Open for release 1.1: setup at SS (-13.6 ps), the hold margin that got
+thinner (+1.8 ps against +2.6 ps in the flow's reading), the ECO's whole
+sign-off with `--record` (`make eco-signoff`), whose goals on the change's
+figures are set (no cell of release 1.0 moved or resized, at most 503 cells
+added and 1,500 nets rerouted, derived in `runs/eco11_3.rst`), and the
+views, the simulations and the picture of the ECO database. Release 1.1 is
+not marked on any commit and nothing of it is signed off.
+
+## Targets and results of release 1.0
 
 Figures from run `signoff_4` (`make signoff` on commit 8a712dd: sign-off
 command, own scripts and views on the final database of `eco_3` as rebuilt by
@@ -132,6 +183,20 @@ endpoint's slack to the routed block's under the project's own constraints
 `make model` runs the Murphi models (outside CI, needs the `rumur` package)
 and `make bench` the bench alone.
 
+Release 1.1 is built by `make eco-signoff`. It builds release 1.0's final
+database as `make signoff` does, applies the RTL and testbench patches of
+`eco/` to a copy of the sources (`make eco-src`), synthesizes the patched RTL
+(`make eco-synth`), derives the change list from both RTL trees and both
+netlists and proves every changed register input equal to the patched
+netlist with ABC (`make eco-plan`), adds and places the new cells on release
+1.0's final database (`make eco-place`), routes the changed nets
+(`make eco-route`), finishes the database by release 1.0's own rules
+(`make eco-gds`, into `build/eco/flow`), and runs the whole sign-off of
+`signoff/cxl_arbmux_eco.toml` with `--record` and the own scripts and views
+on the ECO database. `make eco-function-ci` runs the patched bench on the
+patched RTL and `make eco-bench-v10-fail` runs it on release 1.0's RTL, where
+its two new runs must fail; both are part of `make ci`.
+
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so every run starts from the committed files.
 
@@ -140,7 +205,7 @@ committed, so every run starts from the committed files.
 The project needs the machine's `signoff` command, which is its sign-off (only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-Python 3 and, for `make model`, rumur. The kit is ASAP7 as installed with the
+Python 3, GNU patch and, for `make model`, rumur. The kit is ASAP7 as installed with the
 flow. The own scripts check only what `signoff` does not measure: clock skew
 and insertion delay, the floorplan and pin rules, the SLVT share, the scan
 shift, the clock controllers and the four-state reset.
@@ -156,7 +221,8 @@ shift, the clock controllers and the four-state reset.
 | `formal/` | Murphi models of the link protocol and the transmit pipeline |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of both releases, the locked limits and the pending list |
+| `eco/` | Release 1.1: the RTL and testbench patches and the ECO stage on release 1.0's database |
 | `scripts/`, `tests/` | Own simulations and checks, and their inputs |
 | `doc/` | The specification and the other documents |
 | `runs/` | The run table, run records and layout pictures |
