@@ -186,3 +186,10 @@ eco-paths: $(ECO_FLOW)/6_final.odb
 		env $(ECO_ENV) FLOW_MODE=$$mode $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/eco_paths_$$mode.log eco/eco_paths.tcl || exit 1; \
 	done
 	grep -h -A4 "Slack" $(ECO_FLOW)/reports/eco_paths_*.rpt | grep -E "MET|VIOLATED" | sort -k4 -n | head -4
+
+# picture of the ECO's final database, beside release 1.0's
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW)/6_final.odb
+	FLOW_PICTURE_DB=$(ECO_FLOW)/6_final.odb FLOW_PICTURE=runs/layout_eco.png \
+		openroad -no_init -exit flow/picture.tcl

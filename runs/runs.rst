@@ -298,7 +298,7 @@ routing.
      -
      -
    * - :doc:`eco11_2`
-     - release 1.1 ECO (``make eco-gds``, commit eaf12e9): DRT-1231 cause found, 72 kept nets routed with the 723 changed, no restart; frozen check passes
+     - release 1.1 ECO (``make eco-gds``, commit eaf12e9): DRT-1231 cause found (a trial with every valid access point, ``-min_access_points 100``, stopped on the same pin and was dropped), 72 kept nets routed with the 723 changed, no restart; frozen check passes
      - -213.8 ps (flow's reading)
      - -4,625 ps
      - +2.2 ps (flow's reading)

@@ -25,7 +25,8 @@ wrote to `runs/signoff.csv`) have nothing to judge. Every own script passed on
 the same database and netlist, each failing copy failed, and `make signoff`
 ended with exit status 0. The release run on the same database (run
 `release_2`) gave SIGNOFF PASS with the release bars, 29 checks passing.
-`signoff/pending` is empty. The RTL is frozen as of commit 0fdf3a9.
+`signoff/pending` holds no row of release 1.0; its two rows are release
+1.1's. The RTL of release 1.0 is frozen as of commit 0fdf3a9.
 
 ## Release 1.0
 
@@ -52,7 +53,7 @@ and FF, the read-back of each standalone SDC in `sta` on the delivered
 netlist and SPEF (`make views-sdc-check`), and the integration notes
 (doc/integration.rst).
 
-Open: nothing on the pending list. Listed weaknesses: the one surviving
+Open: no row of release 1.0 on the pending list. Listed weaknesses: the one surviving
 mutant (verification document, section "Mutation check"); what the sign-off
 command's notes say it leaves out or estimates (listed in
 `runs/signoff_4.rst`); what the routed SDF simulation of the clock controllers cannot
@@ -99,7 +100,11 @@ for hold, ps):
 | Hold, func and capture | +2.6 | +1.8 |
 | Hold through the ECO's cells | | at least +40.8 |
 
-Open for release 1.1: setup at SS (-13.6 ps), the hold margin that got
+The ECO's final database of `eco11_3` is drawn in `runs/layout_eco.png`
+(`make eco-picture`), clock cells in red.
+
+Open for release 1.1, with rows in `signoff/pending` for the first and the
+whole run: setup at SS (-13.6 ps), the hold margin that got
 thinner (+1.8 ps against +2.6 ps in the flow's reading), the ECO's whole
 sign-off with `--record` (`make eco-signoff`), whose goals on the change's
 figures are set (no cell of release 1.0 moved or resized, at most 503 cells
@@ -138,7 +143,7 @@ command, own scripts and views on the final database of `eco_3` as rebuilt by
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff_4` (commit 8a712dd), sign-off's mutants check |
 
 Closed: every target above, in every mode at every corner that the
-specification names. Open: nothing on the pending list. Weaknesses that stay
+specification names. Open: no row of release 1.0 on the pending list. Weaknesses that stay
 listed: the one surviving mutant (an inverted test enable of the APB
 status-copy clock gate, which no port can show; verification document,
 section "Mutation check"), the notes that sign-off prints on what it leaves
