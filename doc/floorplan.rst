@@ -601,6 +601,10 @@ stages write under ``build/eco`` and leave ``build/flow`` as it is.
      - ``eco/boundary_nets.py``, ``eco/eco_route.tcl``
      - ``flow/2_eco_route.odb``
      - Wires removed from the changed nets and from the kept nets with an end on a gcell line on one of their own pins, incremental detailed route
+   * - ``eco-repair``
+     - ``eco/eco_extract.tcl``, ``eco/eco_repair.tcl``, ``eco/boundary_nets.py``, ``eco/eco_route.tcl``
+     - ``flow/3_eco_repair.odb``, ``flow/4_eco_route.odb``
+     - Extraction of the routed ECO in a session of its own, slew, setup and hold repair on those wires with release 1.0's resized cells given their master back, all fill taken out and the changed cells placed with the rest locked, a route of the nets that the repair changed
    * - ``eco-gds``
      - ``flow/finish.tcl``
      - ``flow/6_final.*``

@@ -100,6 +100,7 @@ eco-route: $(ECO_FLOW)/2_eco_route.odb
 
 # timing repair on the extracted wires of the routed ECO, touching only the
 # ECO's own cells and new buffers, then a route of what the repair changed
+
 # setup margin of the ECO's own cells; restoring the cells of release 1.0
 # that the repair resizes costs about 19 ps (eco11_3)
 ECO_SETUP_MARGIN = 50
@@ -140,7 +141,7 @@ ECO_VIEWS          = VIEWS_DB=$(ECO_FLOW)/6_final.odb VIEWS_DIR=$(ECO_DIR)/views
 .PHONY: eco-signoff
 
 eco-signoff: gds eco-gds
-	$(MAKE) $(ECO_FINISH) flow-picture-routed
+	$(MAKE) eco-picture
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/eco -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/eco.log 2>&1 & run=$$!; \

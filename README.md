@@ -195,10 +195,13 @@ database as `make signoff` does, applies the RTL and testbench patches of
 netlists and proves every changed register input equal to the patched
 netlist with ABC (`make eco-plan`), adds and places the new cells on release
 1.0's final database (`make eco-place`), routes the changed nets
-(`make eco-route`), finishes the database by release 1.0's own rules
+(`make eco-route`), repairs the timing of the ECO's own cells on the
+extracted wires and routes what the repair changed (`make eco-repair`),
+finishes the database by release 1.0's own rules
 (`make eco-gds`, into `build/eco/flow`), and runs the whole sign-off of
 `signoff/cxl_arbmux_eco.toml` with `--record` and the own scripts and views
-on the ECO database. `make eco-function-ci` runs the patched bench on the
+on the ECO database, whose picture `make eco-picture` draws into
+`runs/layout_eco.png`. `make eco-function-ci` runs the patched bench on the
 patched RTL and `make eco-bench-v10-fail` runs it on release 1.0's RTL, where
 its two new runs must fail; both are part of `make ci`.
 
