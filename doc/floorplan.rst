@@ -596,7 +596,7 @@ stages write under ``build/eco`` and leave ``build/flow`` as it is.
    * - ``eco-place``
      - ``eco/eco.tcl``
      - ``flow/1_eco_place.odb``
-     - New cells and rewired pins by name, each new register an SDFH on the clock leaf and in the chain of the register it is stitched ahead of, fill taken out in 6 um by three rows around each new cell, placement with every start cell locked, incremental global route
+     - New cells and rewired pins by name, each new register an SDFH on the clock leaf and in the chain of the register it is stitched ahead of, each new load of a signal that release 1.0 buffers on to the new cell's place connected to that buffer's copy, fill taken out in 6 um by three rows around each new cell, placement with every start cell locked, incremental global route
    * - ``eco-route``
      - ``eco/boundary_nets.py``, ``eco/eco_route.tcl``
      - ``flow/2_eco_route.odb``
@@ -604,7 +604,7 @@ stages write under ``build/eco`` and leave ``build/flow`` as it is.
    * - ``eco-repair``
      - ``eco/eco_extract.tcl``, ``eco/eco_repair.tcl``, ``eco/boundary_nets.py``, ``eco/eco_route.tcl``
      - ``flow/3_eco_repair.odb``, ``flow/4_eco_route.odb``
-     - Extraction of the routed ECO in a session of its own, slew, setup and hold repair on those wires with release 1.0's resized cells given their master back, all fill taken out and the changed cells placed with the rest locked, a route of the nets that the repair changed
+     - Extraction of the routed ECO in a session of its own; a buffer at the centre of the loads of each ECO net with more than 12 loads; slew, setup (50 ps margin, with sizing, pin swaps and cloning, no buffer removal) and hold (4 ps margin) repair on those wires; a resized cell of release 1.0 keeps its new master only where it grows on its own origin into free sites, else it gets its own master back; all fill taken out and the new cells placed with every cell of release 1.0 locked; a route of the nets that the repair changed
    * - ``eco-gds``
      - ``flow/finish.tcl``
      - ``flow/6_final.*``

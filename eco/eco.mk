@@ -104,7 +104,10 @@ eco-route: $(ECO_FLOW)/2_eco_route.odb
 # setup margin of the ECO's own cells; restoring the cells of release 1.0
 # that the repair resizes costs about 19 ps (eco11_3)
 ECO_SETUP_MARGIN = 50
-ECO_HOLD_MARGIN  = 2
+# hold margin: release 1.0's thinnest hold at FF reads +2.6 ps in the flow's
+# reports; eco11_3, repaired to 2 ps, left +1.75 ps on the one endpoint under
+# 6 ps (u_rx_flit_check.check_data[31] SI)
+ECO_HOLD_MARGIN  = 4
 
 $(ECO_FLOW)/2_eco_route.spef: $(ECO_FLOW)/2_eco_route.odb eco/eco_extract.tcl
 	env $(ECO_ENV) $(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/2_eco_extract.log eco/eco_extract.tcl
@@ -152,6 +155,7 @@ eco-signoff: gds eco-gds
 	$(MAKE) sim-occ-netlist NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
 	$(MAKE) sim-occ-netlist-sdf sim-occ-netlist-sdf-fail NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
 	$(MAKE) own-checks own-checks-fail || status=1; \
+	$(MAKE) eco-cone-check eco-cone-check-fail || status=1; \
 	$(MAKE) -j 2 views $(ECO_VIEWS) || status=1; \
 	$(MAKE) views-check views-check-fail $(ECO_VIEWS) || status=1; \
 	$(MAKE) views-sdc-check views-sdc-check-fail $(ECO_VIEWS) || status=1; \
@@ -194,3 +198,20 @@ eco-paths: $(ECO_FLOW)/6_final.odb
 eco-picture: $(ECO_FLOW)/6_final.odb
 	FLOW_PICTURE_DB=$(ECO_FLOW)/6_final.odb FLOW_PICTURE=runs/layout_eco.png \
 		openroad -no_init -exit flow/picture.tcl
+
+# Stands in for the sign-off's equivalence check where its proof is undecided
+# (the CRC units' XOR trees, synthesized differently from the patched RTL):
+# every register whose next state the patch leaves alone keeps release 1.0's
+# input cone in the ECO's final netlist. With no register listed as changed
+# the check must fail.
+.PHONY: eco-cone-check eco-cone-check-fail
+
+eco-cone-check: $(ECO_FLOW)/6_final.odb
+	python3 eco/cone_check.py $(ECO_RELEASE)/6_final.v $(ECO_FLOW)/6_final.v --lef $(FLOW_LEFS) \
+		--changes $(ECO_FLOW)/rtl_changes.txt --report $(ECO_FLOW)/reports/cone_check.txt
+
+eco-cone-check-fail: $(ECO_FLOW)/6_final.odb
+	! python3 eco/cone_check.py $(ECO_RELEASE)/6_final.v $(ECO_FLOW)/6_final.v --lef $(FLOW_LEFS) \
+		--changes /dev/null --report $(ECO_DIR)/cone_check_break.txt > $(ECO_DIR)/cone_check_break.log
+	grep -q "FAIL cone differs, next state not changed by the patch: u_replay_buffer.replay_ptr\[7\]" $(ECO_DIR)/cone_check_break.txt
+	grep -q "FAIL register not in release 1.0 and not listed as new: u_vlsm_io.status_held" $(ECO_DIR)/cone_check_break.txt

@@ -172,6 +172,98 @@ while {[llength $waiting]} {
     }
     set waiting $next
 }
+
+# A new load of a signal that release 1.0 carries on to the new cell's place
+# through a buffer takes that buffer's copy, not the signal's own net: an input
+# port that drove one buffer beside it would otherwise drive a wire across
+# half the die. Of the signal's net and the nets of the buffers that it drives
+# (down the buffer chain), the new pin takes the one with a release 1.0 pin
+# nearest to the new cell, and the signal's own net unless another is nearer
+# by 10 um or more. A new load of an input port always takes a buffered copy
+# where there is one, since a port meets logic only through a buffer.
+proc pin_distance {net inst} {
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach iterm [$net getITerms] {
+        if {[string match eco_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] ix iy
+        set d [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq {} || $d < $best} {
+            set best $d
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set d [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+            if {$best eq {} || $d < $best} {
+                set best $d
+            }
+        }
+    }
+    return $best
+}
+proc buffer_copies {net} {
+    set copies [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match eco_* [$inst getName]] || ![regexp {^BUFx} $master] || ![$iterm isInputSignal]} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend copies {*}[buffer_copies [$out getNet]]
+            }
+        }
+    }
+    return $copies
+}
+set copied 0
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set own [pin_distance $net $inst]
+        if {$own eq {}} {
+            continue
+        }
+        set best $net
+        set best_distance $own
+        foreach copy [lrange [buffer_copies $net] 1 end] {
+            set d [pin_distance $copy $inst]
+            if {$d ne {} && $d < $best_distance} {
+                set best $copy
+                set best_distance $d
+            }
+        }
+        # an input port meets logic only through its buffer
+        set port [expr {[llength [$net getBTerms]] > 0}]
+        if {$port && $best eq $net} {
+            foreach copy [lrange [buffer_copies $net] 1 end] {
+                set d [pin_distance $copy $inst]
+                if {$d ne {} && ($best eq $net || $d < $best_distance)} {
+                    set best $copy
+                    set best_distance $d
+                }
+            }
+        }
+        if {$best ne $net && ($port || $own - $best_distance >= 10 * $dbu)} {
+            $iterm disconnect
+            $iterm connect $best
+            dict set changed_nets [$best getName] 1
+            puts "eco: [$inst getName]/[[$iterm getMTerm] getName] takes [$best getName], the buffered copy of [$net getName]\
+                ([expr {$own / $dbu}] um to [expr {$best_distance / $dbu}] um)"
+            incr copied
+        }
+    }
+}
+puts "eco: $copied new pins take a buffered copy of their signal"
+
 # fill is taken out only around the new cells, three rows high and 6 um wide
 set fill_rows {}
 foreach inst [$block getInsts] {

@@ -313,3 +313,19 @@ routing.
      -
      - 0 markers
      - 471 cells added, 0 moved, 0 resized, 1,117 nets rerouted
+   * - :doc:`signoff11_1`
+     - first whole ECO sign-off (``make eco-signoff``, commit fc10d22) on the database of ``eco11_3``: SIGNOFF FAIL on slack (setup -13.2 ps, output setup -9.4 ps), electrical (3 ports without buffer), equiv (140 CRC and receive-check registers undecided) and the pending row of the run itself; own scripts, views and their checks pass
+     - -13.2 ps (sign-off)
+     - -34.8 ps
+     - +1.75 ps (sign-off)
+     -
+     - 0 markers
+     - 471 cells added, 0 moved, 0 resized, 1,117 nets rerouted
+   * - :doc:`signoff_5`
+     - release 1.0's whole sign-off again (``make signoff``, commit fc10d22) on this machine's rebuild: SIGNOFF PASS, figures as ``signoff_4``
+     - +18.9 ps (sign-off)
+     -
+     - +2.0 ps (sign-off)
+     -
+     - 0 markers
+     -
