@@ -329,3 +329,11 @@ routing.
      -
      - 0 markers
      -
+   * - :doc:`eco11_4`
+     - release 1.1 ECO after ``signoff11_1`` (``make eco-gds``, commit 88035d0): new loads on buffered copies, fanout buffers, pin swaps and cloning, release 1.0 cells on the ECO's paths resized in place, hold margin 4 ps; no restart, no marker; frozen check passes
+     - +4.1 ps (flow's reading)
+     - 0
+     - +7.2 ps (flow's reading)
+     -
+     - 0 markers
+     - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted

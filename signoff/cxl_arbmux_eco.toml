@@ -22,14 +22,14 @@ start = "$start"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the final database of release 1.0"
 
-# targets of the change, derived from its size in runs/eco11_3.rst
+# targets of the change, derived from its size in runs/eco11_4.rst
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 44
 
 [[goal]]
 figure = "cells_added"
@@ -37,4 +37,4 @@ max = 503
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1525

@@ -200,7 +200,7 @@ extracted wires and routes what the repair changed (`make eco-repair`),
 finishes the database by release 1.0's own rules
 (`make eco-gds`, into `build/eco/flow`), and runs the whole sign-off of
 `signoff/cxl_arbmux_eco.toml` with `--record` and the own scripts and views
-on the ECO database, whose picture `make eco-picture` draws into
+on the ECO database, with `make eco-cone-check`, whose picture `make eco-picture` draws into
 `runs/layout_eco.png`. `make eco-function-ci` runs the patched bench on the
 patched RTL and `make eco-bench-v10-fail` runs it on release 1.0's RTL, where
 its two new runs must fail; both are part of `make ci`.
@@ -216,7 +216,14 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 Python 3, GNU patch and, for `make model`, rumur. The kit is ASAP7 as installed with the
 flow. The own scripts check only what `signoff` does not measure: clock skew
 and insertion delay, the floorplan and pin rules, the SLVT share, the scan
-shift, the clock controllers and the four-state reset.
+shift, the clock controllers and the four-state reset. One own check stands
+in where `signoff` cannot serve the design, with a row starting `tool:` in
+`signoff/pending`: on the ECO database its equivalence check cannot decide the
+two CRC units' contribution registers and the receive checks behind them,
+because the patched RTL's synthesis builds the 512-bit XOR trees differently
+from release 1.0's; `make eco-cone-check` (`eco/cone_check.py`) holds every
+register whose next state the patch leaves alone to release 1.0's input cone,
+gate by gate, and fails on a change list with no register in it.
 
 ## Layout of the repository
 
