@@ -101,8 +101,9 @@ eco-route: $(ECO_FLOW)/2_eco_route.odb
 # timing repair on the extracted wires of the routed ECO, touching only the
 # ECO's own cells and new buffers, then a route of what the repair changed
 
-# setup margin of the ECO's own cells; restoring the cells of release 1.0
-# that the repair resizes costs about 19 ps (eco11_3)
+# setup margin of the repair, which it does not reach: it stops at +2.8 ps in
+# its own reading (eco11_4), because the new paths start at phy_tx_hold, 550 ps
+# into the cycle
 ECO_SETUP_MARGIN = 50
 # hold margin: release 1.0's thinnest hold at FF reads +2.6 ps in the flow's
 # reports; eco11_3, repaired to 2 ps, left +1.75 ps on the one endpoint under

@@ -337,3 +337,11 @@ routing.
      -
      - 0 markers
      - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted
+   * - :doc:`signoff11_2`
+     - release 1.1's whole sign-off (``make eco-signoff``, commit 21b2f9e) on the database of ``eco11_4``: SIGNOFF OPEN, all checks pass but the equivalence check's 140 undecided registers (``tool:`` row, ``make eco-cone-check`` passes); own scripts and views pass
+     - +4.0 ps (sign-off)
+     - 0
+     - +2.0 ps (sign-off)
+     -
+     - 0 markers
+     - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted

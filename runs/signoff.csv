@@ -20,16 +20,16 @@ cxl_arbmux-eco,bench_rx_gbps,64
 cxl_arbmux-eco,bench_rx_latency_max,5
 cxl_arbmux-eco,bench_tx_gbps,64
 cxl_arbmux-eco,bench_tx_latency_max,4
-cxl_arbmux-eco,cell_area_um2,10005.5
+cxl_arbmux-eco,cell_area_um2,10007
 cxl_arbmux-eco,core_area_um2,42200.9
 cxl_arbmux-eco,die_area_um2,44102.2
 cxl_arbmux-eco,excepted_endpoints,876
 cxl_arbmux-eco,exceptions,22
-cxl_arbmux-eco,hold_slack_ns,0.00175
+cxl_arbmux-eco,hold_slack_ns,0.002034
 cxl_arbmux-eco,max_delays_ns,6
 cxl_arbmux-eco,period_ns,1
-cxl_arbmux-eco,power_mw,158.041
-cxl_arbmux-eco,setup_slack_ns,-0.013209
+cxl_arbmux-eco,power_mw,158.043
+cxl_arbmux-eco,setup_slack_ns,0.004034
 cxl_arbmux-eco,synth_cells,45189
 cxl_arbmux-eco,timed_endpoints,78619
-cxl_arbmux-eco,wire_length_um,762255
+cxl_arbmux-eco,wire_length_um,761930
