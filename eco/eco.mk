@@ -98,8 +98,9 @@ $(ECO_FLOW)/2_eco_route.odb: $(ECO_DIR)/route.key
 
 eco-route: $(ECO_FLOW)/2_eco_route.odb
 
-# timing repair on the extracted wires of the routed ECO, touching only the
-# ECO's own cells and new buffers, then a route of what the repair changed
+# timing repair on the extracted wires of the routed ECO: the ECO's own cells,
+# new buffers and clones, pin swaps, and release 1.0's cells on the ECO's paths
+# resized in place; then a route of every net that the repair changed
 
 # setup margin of the repair, which it does not reach: it stops at +2.8 ps in
 # its own reading (eco11_4), because the new paths start at phy_tx_hold, 550 ps

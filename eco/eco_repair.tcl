@@ -12,13 +12,22 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Release 1.0's cells keep their size: a dont_touch would also bar buffers in
-# front of their input pins, so any that the repair resizes gets its master
-# back afterwards.
+# No cell is dont_touch, which would also bar buffers in front of its input
+# pins; the masters and connections before the repair are kept, so that a
+# resized cell of release 1.0 can get its own master back below and every net
+# whose pins the repair changes (sizing, buffers, clones, pin swaps) is routed
+# again.
 set block [ord::get_db_block]
 set before {}
+set connections {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+    }
 }
 
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M5-$::env(FLOW_MAX_LAYER)
@@ -210,6 +219,30 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# nets of kept cells whose pins changed: swapped pins, loads moved to a clone
+# or a buffer, with the nets that they left
+set rewired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set key $name/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set now [expr {$net eq "NULL" || [$net isSpecial] ? "" : [$net getName]}]
+        set was [expr {[dict exists $connections $key] ? [dict get $connections $key] : ""}]
+        if {$now ne $was} {
+            foreach changed_net [list $now $was] {
+                if {$changed_net ne "" && ![dict exists $changed_nets $changed_net]} {
+                    dict set changed_nets $changed_net 1
+                    incr rewired
+                }
+            }
+        }
+    }
+}
+puts "eco: $rewired more nets whose pins on kept cells the repair changed"
 
 # The fill goes out everywhere, because a hold buffer at an old endpoint can
 # need room beyond any window around it; the finishing stage fills again.
