@@ -83,7 +83,7 @@ $(ECO_FLOW)/1_eco_place.odb: $(ECO_DIR)/place.key
 eco-place: $(ECO_FLOW)/1_eco_place.odb
 
 $(ECO_DIR)/route.key: $(ECO_FLOW)/1_eco_place.odb flow-force
-	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
+	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb $(ECO_FLOW)/eco_nets.txt eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
 
 # $(1) database routed, $(2) its list of changed nets, $(3) database written
 define eco_route
@@ -122,8 +122,10 @@ $(ECO_FLOW)/3_eco_repair.odb: $(ECO_DIR)/repair.key
 	env $(ECO_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(ROUTE_OPENROAD) -log $(ECO_FLOW)/logs/3_eco_repair.log eco/eco_repair.tcl
 
+# the list of nets to route is an input of its own: a pin swap changes it
+# and not always the database's bytes
 $(ECO_DIR)/route2.key: $(ECO_FLOW)/3_eco_repair.odb flow-force
-	$(call flow_key,$(ECO_FLOW)/3_eco_repair.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
+	$(call flow_key,$(ECO_FLOW)/3_eco_repair.odb $(ECO_FLOW)/eco_repair_nets.txt eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
 
 $(ECO_FLOW)/4_eco_route.odb: $(ECO_DIR)/route2.key
 	$(call eco_route,3_eco_repair,eco_repair_nets.txt,4_eco_route)
