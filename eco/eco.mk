@@ -83,8 +83,10 @@ $(ECO_FLOW)/1_eco_place.odb: $(ECO_DIR)/place.key
 eco-place: $(ECO_FLOW)/1_eco_place.odb
 
 $(ECO_DIR)/route.key: $(ECO_FLOW)/1_eco_place.odb flow-force
-	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb $(ECO_FLOW)/eco_nets.txt eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
+	$(call flow_key,$(ECO_FLOW)/1_eco_place.odb eco/boundary_nets.py eco/eco_route.tcl flow/libraries.tcl,$(ECO_KEY_ENV))
 
+# eco_nets.txt comes from the same step as 1_eco_place.odb, whose content
+# changes with it
 # $(1) database routed, $(2) its list of changed nets, $(3) database written
 define eco_route
 	openroad -python -exit eco/boundary_nets.py $(ECO_FLOW)/$(1).odb $(ECO_FLOW)/$(2) \
