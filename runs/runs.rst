@@ -345,3 +345,11 @@ routing.
      -
      - 0 markers
      - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted
+   * - :doc:`signoff11_3`
+     - release 1.1's whole sign-off again (``make eco-signoff``, commit 8c77075) after the repair's net list took in nets of swapped pins: second route redone, database byte for byte as ``eco11_4``; SIGNOFF OPEN as ``signoff11_2``
+     - +4.0 ps (sign-off)
+     - 0
+     - +2.0 ps (sign-off)
+     -
+     - 0 markers
+     - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted

@@ -27,8 +27,8 @@ the same database and netlist, each failing copy failed, and `make signoff`
 ended with exit status 0. The release run on the same database (run
 `release_2`) gave SIGNOFF PASS with the release bars, 29 checks passing.
 Release 1.0 signs off again on this build machine (run `signoff_5`, commit
-fc10d22). For release 1.1, one `make eco-signoff` on commit 21b2f9e (run
-`signoff11_2`) gave **SIGNOFF OPEN**: 28 checks pass in func, shift and
+fc10d22). For release 1.1, one `make eco-signoff` on commit 8c77075 (run
+`signoff11_3`) gave **SIGNOFF OPEN**: 28 checks pass in func, shift and
 capture at SS, TT and FF, the frozen check and the goals on the change among
 them, and the one open item is the equivalence check's, whose proof leaves
 140 CRC and receive-check registers undecided; it stands in
@@ -38,7 +38,7 @@ for it. `signoff/pending` holds no row of release 1.0. The RTL of release
 
 ![release 1.1 layout](runs/layout_eco.png)
 
-The final database of release 1.1 (run `signoff11_2`), drawn by `make
+The final database of release 1.1 (run `signoff11_3`), drawn by `make
 eco-picture`, clock cells in red.
 
 ## Release 1.0
@@ -74,7 +74,7 @@ annotate (clocking document); and a hold margin of only +2.0 ps at FF, which a
 chip-level flat timing run would read as a miss if it saw hold inside the
 block more than 2 ps worse than the block's own run does.
 
-## Release 1.1 (commit 21b2f9e, sign-off open on one tool item)
+## Release 1.1 (commit 8c77075, sign-off open on one tool item)
 
 Release 1.1 corrects three functional faults that a read of release 1.0's
 RTL found (design review document, rows 18 to 20). Each is corrected in the
@@ -107,29 +107,33 @@ clones, adds hold buffers, keeps a resized cell of release 1.0 only where it
 lies on the ECO's paths and grows in place, and routes what it changed
 (`runs/eco11_4.rst`).
 
-Figures of release 1.1 from run `signoff11_2` (`make eco-signoff` on commit
-21b2f9e) and, where the flow's reports are named, from `eco11_4` (same
-database); release 1.0's from `signoff_5` and `signoff_4`:
+Figures of release 1.1 from run `signoff11_3` (`make eco-signoff` on commit
+8c77075), whose final database is byte for byte that of `eco11_4` and
+`signoff11_2` (commit 21b2f9e); release 1.0's from `signoff_4` (commit
+8a712dd) and `signoff_5` (commit fc10d22). Flow's-report figures are from
+`eco11_4` (commit 88035d0).
 
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Cells added, moved, resized, removed | | 481, 0, 19, 0 (frozen check passes; goals at most 503, 0, 44) |
-| Nets rerouted | | 1,125 (goal at most 1,525) |
-| Setup at SS, func and capture (sign-off) | +18.9 ps | +4.0 ps, `phy_tx_hold` to `replay_flit[5]` (before the repair: -225.6 ps in the repair's reading, `eco11_4`) |
-| Setup at TT and FF, func and capture (sign-off) | +131.5 ps, +185.5 ps | +110.8 ps, +168.3 ps |
-| Setup at SS, shift (sign-off) | +803.3 ps | +803.3 ps |
-| Hold at FF, func and capture (sign-off) | +2.0 ps | +2.0 ps (+2.034 against +2.033, the same path of release 1.0) |
-| Hold at FF, func (flow's reports) | +2.6 ps | +7.2 ps |
-| Clock trees (`make check-clock-tree`) | lclk skew 54.0 ps at SS | lclk skew 54.2 ps at SS, 12 of 12 trees pass |
+| Figure | Release 1.0 (run) | Release 1.1 (run) | Status |
+|---|---|---|---|
+| Cells added, moved, resized, removed | | 481, 0, 19, 0 (`signoff11_3`; goals at most 503, 0, 44) | closed: frozen check and goals pass |
+| Nets rerouted | | 1,125 (`signoff11_3`; goal at most 1,525) | closed |
+| Setup at SS, func and capture (sign-off) | +18.9 ps (`signoff_4`, `signoff_5`) | +4.0 ps, `phy_tx_hold` to `replay_flit[5]` (`signoff11_3`); -225.6 ps before the repair in its own reading (`eco11_4`) | closed |
+| Setup at TT and FF, func and capture (sign-off) | +131.5 ps, +185.5 ps (`signoff_4`) | +110.8 ps, +168.3 ps (`signoff11_3`) | closed |
+| Setup at SS, shift (sign-off) | +803.3 ps (`signoff_4`) | +803.3 ps (`signoff11_3`) | closed |
+| Hold at FF, func and capture (sign-off) | +2.0 ps (`signoff_4`, `signoff_5`: +2.033) | +2.0 ps (+2.034, the same release 1.0 path, `signoff11_3`) | closed: not thinner |
+| Hold at FF, func (flow's reports) | +2.6 ps (`eco11_3`) | +7.2 ps (`eco11_4`) | closed |
+| Clock trees (`make check-clock-tree`) | lclk skew 54.0 ps at SS (`signoff_4`) | lclk skew 54.2 ps at SS, 12 of 12 trees pass (`signoff11_3`) | closed |
+| Equivalence with the resynthesized patched RTL | pass (`signoff_4`) | 140 registers undecided by the sign-off (`signoff11_1` to `signoff11_3`); `make eco-cone-check` passes (`signoff11_3`) | open: `tool:` row in `signoff/pending` |
+| Whole sign-off verdict | SIGNOFF PASS (`signoff_4`, `signoff_5`) | SIGNOFF OPEN, 28 checks pass, equivalence open (`signoff11_3`) | open |
 
 The goals on the change's figures are derived from the size of the change
 in `runs/eco11_4.rst`. The ECO's views are built from its database
 (`build/eco/views`) and pass `make views-check` and the SDC read-back; the
 scan shift simulation, the clock-controller simulations and
-`scripts/check_clock_tree.tcl` pass on it (`signoff11_2`). Its picture is
+`scripts/check_clock_tree.tcl` pass on it (`signoff11_2`, `signoff11_3`). Its picture is
 `runs/layout_eco.png` (`make eco-picture`), clock cells in red.
 
-Release 1.1 is marked by commit 21b2f9e, whose figures come from `signoff11_2`;
+Release 1.1 is marked by commit 8c77075, whose figures come from `signoff11_3`;
 it is not signed off. The sign-off command's verdict is SIGNOFF OPEN: every
 check passes but its equivalence check, which leaves 140 registers
 undecided, the 128 contribution registers of the two CRC units and 12
