@@ -13,9 +13,10 @@ include formal/model.mk
 include flow/gatesim.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/derivative.mk
 
 # checks that CI runs at every landing
-ci: function-ci eco-function-ci eco-bench-v10-fail own-checks own-checks-fail flow-ci
+ci: function-ci eco-function-ci eco-bench-v10-fail edge-bench edge-bench-fail own-checks own-checks-fail flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function -j 8

@@ -8,8 +8,10 @@ check-clock-tree:
 	CLOCK_CHECK_DB=$(CLOCK_TREE_DB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/check_clock_tree.tcl
 
 # floorplan, pins, chains, SLVT share and utilization of the final database
+CHECK_VARIANT = $(if $(FLOW_DERIVATIVE),CHECK_SETTINGS=flow/$(FLOW_DERIVATIVE).mk CHECK_FLOW_DIR=$(FLOW_DIR))
+
 check-final:
-	CHECK_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -exit -log $(FLOW_DIR)/logs/check_final.log \
+	$(CHECK_VARIANT) CHECK_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -exit -log $(FLOW_DIR)/logs/check_final.log \
 		scripts/check_floorplan.tcl
 
 # a copy with every cell in SLVT must fail on its SLVT share
@@ -17,5 +19,5 @@ check-slvt-fail:
 	mkdir -p build/checks
 	CHECK_SOURCE_DB=$(CHECK_SOURCE_DB) CHECK_DB=build/checks/all_slvt.odb openroad -no_init -exit tests/checks/all_slvt.tcl \
 		> build/checks/all_slvt_write.log 2>&1
-	! CHECK_DB=build/checks/all_slvt.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/all_slvt.log 2>&1
+	! $(CHECK_VARIANT) CHECK_DB=build/checks/all_slvt.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/all_slvt.log 2>&1
 	grep "SLVT share is" build/checks/all_slvt.log

@@ -30,18 +30,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization [expr {$::env(FLOW_CORE_UTILIZATION) / 100.0}]
-set aspect $::env(FLOW_ASPECT_RATIO)
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
 
 # The margin leaves room for the pins outside the rows and the straps.
 set margin 2.16
+
+# core from the utilization and aspect ratio, or from a fixed die outline
+if {[info exists ::env(FLOW_DIE_WIDTH)]} {
+    set core_width [expr {floor(($::env(FLOW_DIE_WIDTH) - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+    set core_height [expr {floor(($::env(FLOW_DIE_HEIGHT) - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+} else {
+    set utilization [expr {$::env(FLOW_CORE_UTILIZATION) / 100.0}]
+    set aspect $::env(FLOW_ASPECT_RATIO)
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
 set core_x0 $margin
 set core_y0 $margin
 initialize_floorplan \
@@ -52,7 +59,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # bit slices: bits 255:0 in the west half, 511:256 in the east half, with the
 # pass-through and the CRC trees in the central strip
-set strip_width 40.0
+set strip_width [expr {[info exists ::env(FLOW_STRIP_WIDTH)] ? $::env(FLOW_STRIP_WIDTH) : 40.0}]
 set half_width [expr {($core_width - $strip_width) / 2.0}]
 set bit_pitch [expr {$half_width / 256.0}]
 set strip_x0 [expr {$core_x0 + $half_width}]
@@ -88,9 +95,18 @@ set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
 set channel 20.0
 
-# PHY register rows under the elastic buffer, and a channel above it
+# On a packed outline the two pairs of a half fill it, back to back and
+# against the core edge and the strip, with 0.12 um between backs so that
+# snapping to the site never makes two macros overlap.
+if {[info exists ::env(FLOW_REPLAY_PACKED)]} {
+    set channel [expr {floor(($half_width / 2.0 - 2 * $replay_width - 0.12) / $site_width) * $site_width}]
+}
+puts [format "floorplan: strip %.2f um, bit pitch %.3f um, replay channel %.2f um" $strip_width $bit_pitch $channel]
+
+# PHY register rows under the elastic buffer, and a gap above it
+set band_gap [expr {[info exists ::env(FLOW_BAND_GAP)] ? $::env(FLOW_BAND_GAP) : 8.1}]
 set regfile_y [expr {$core_y0 + 6.48}]
-set replay_y [expr {$regfile_y + $regfile_height + 8.1}]
+set replay_y [expr {$regfile_y + $regfile_height + $band_gap}]
 if {$replay_y + $replay_height + 10.0 > $core_y0 + $core_height} {
     error "floorplan: core height $core_height um leaves no north band"
 }

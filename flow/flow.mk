@@ -12,16 +12,32 @@ FLOW_PLACE_DENSITY = 0.65
 FLOW_MIN_LAYER     = M2
 FLOW_MAX_LAYER     = M7
 
+# a derivative's settings, on top of the ones above
+ifneq ($(FLOW_DERIVATIVE),)
+include flow/$(FLOW_DERIVATIVE).mk
+endif
+
 ORFS_RESULTS  = $(FLOW_DIR)/orfs/results/asap7/cxl_arbmux/base
 ORFS_REPORTS  = $(FLOW_DIR)/orfs/reports/asap7/cxl_arbmux/base
 FLOW_NETLIST  = $(ORFS_RESULTS)/1_2_yosys.v
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
-FLOW_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_DESIGN_JSON ?= design.json
+FLOW_SYNTH_CONFIG ?= flow/config.mk
+FLOW_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))')
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
 	FLOW_CORE_UTILIZATION=$(FLOW_CORE_UTILIZATION) FLOW_ASPECT_RATIO=$(FLOW_ASPECT_RATIO) \
 	FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
 	FLOW_MIN_LAYER=$(FLOW_MIN_LAYER) FLOW_MAX_LAYER=$(FLOW_MAX_LAYER)
+# outline and spare cells of a derivative; release 1.0 sets neither, so its
+# keys stay as they are
+ifdef FLOW_DIE_WIDTH
+FLOW_ENV += FLOW_DIE_WIDTH=$(FLOW_DIE_WIDTH) FLOW_DIE_HEIGHT=$(FLOW_DIE_HEIGHT) FLOW_STRIP_WIDTH=$(FLOW_STRIP_WIDTH) \
+	FLOW_BAND_GAP=$(FLOW_BAND_GAP) FLOW_REPLAY_PACKED=1
+endif
+ifdef FLOW_SPARE_PITCH
+FLOW_ENV += FLOW_SPARE_PITCH="$(FLOW_SPARE_PITCH)" FLOW_SPARE_CELLS="$(FLOW_SPARE_CELLS)"
+endif
 FLOW_OPENROAD = env $(FLOW_ENV) openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # clock tree, routing and GDS, kept apart from FLOW_ENV so that the placement
@@ -43,7 +59,7 @@ FLOW_CTS_LEVELS      = 8 BUFx8_ASAP7_75t_SL 8 BUFx12f_ASAP7_75t_SL 4 BUFx16f_ASA
 CTS_ENV = FLOW_CTS_GATE=$(FLOW_CTS_GATE) FLOW_CTS_LEAF_BUFFER=$(FLOW_CTS_LEAF_BUFFER) \
 	FLOW_CTS_LEAF_SPAN=$(FLOW_CTS_LEAF_SPAN) FLOW_CTS_LEVELS="$(FLOW_CTS_LEVELS)"
 ROUTE_OPENROAD = env $(ROUTE_ENV) openroad -no_init -exit -threads $(FLOW_THREADS)
-ORFS_MAKE     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_MAKE     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FLOW_SYNTH_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # A stage reruns when the content of its inputs changes, not their dates: each
@@ -54,13 +70,13 @@ define flow_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco gds flow-ci flow-check-fails flow-picture flow-picture-routed flow-force
+.PHONY: synth floorplan place cts route eco gds flow-ci flow-check-fails flow-picture flow-picture-routed flow-force flow-congestion
 
 flow-force:
 
 # synthesis, flat, with ORFS
 $(FLOW_DIR)/synth.key: flow-force
-	$(call flow_key,$(FLOW_RTL) flow/config.mk constraints/synth.sdc,$(FLOW_DONT_USE))
+	$(call flow_key,$(FLOW_RTL) flow/config.mk $(filter-out flow/config.mk,$(FLOW_SYNTH_CONFIG)) constraints/synth.sdc,$(FLOW_DONT_USE))
 
 $(FLOW_NETLIST): $(FLOW_DIR)/synth.key
 	$(ORFS_MAKE) clean_synth
@@ -81,10 +97,13 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 # timing-driven global placement and chain stitching
 $(FLOW_DIR)/global_place.key: $(FLOW_DIR)/2_floorplan.odb flow-force
 	$(call flow_key,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl \
-		flow/libraries.tcl constraints/*.sdc,$(FLOW_ENV))
+		flow/libraries.tcl constraints/*.sdc $(if $(FLOW_SPARE_PITCH),flow/spares.tcl),$(FLOW_ENV))
 
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.key
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/3_1_global_place.log flow/global_place.tcl
+ifdef FLOW_SPARE_PITCH
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/3_1_spares.log flow/spares.tcl || { rm -f $@; exit 1; }
+endif
 
 # repair and detailed placement
 $(FLOW_DIR)/detail_place.key: $(FLOW_DIR)/3_1_global_place.odb flow-force
@@ -211,6 +230,14 @@ gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final_shift.rpt
 flow-picture:
 	FLOW_PICTURE_DB=$(FLOW_DIR)/3_2_detail_place.odb FLOW_PICTURE=runs/layout_placed.png \
 		openroad -no_init -exit flow/picture.tcl
+
+# global route of the placed database with a map of its demand, to judge a
+# floorplan ahead of the clock trees
+FLOW_CONGESTION_MAP ?= $(FLOW_DIR)/reports/congestion_placed.png
+
+flow-congestion: $(FLOW_DIR)/3_2_detail_place.odb
+	FLOW_CONGESTION_DB=$(FLOW_DIR)/3_2_detail_place.odb FLOW_CONGESTION_REPORT=$(FLOW_DIR)/reports/congestion_placed.rpt \
+		FLOW_CONGESTION_MAP=$(FLOW_CONGESTION_MAP) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/congestion_placed.log flow/congestion.tcl
 
 # the picture of the final database, for runs/
 flow-picture-routed: $(FLOW_DIR)/6_final.odb

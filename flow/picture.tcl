@@ -9,8 +9,8 @@ set width 1000
 set scale [expr {double($width) / [$die dx]}]
 set height [expr {int(ceil([$die dy] * $scale))}]
 
-# white, core, keep-out, cell, flop, macro, pin, clock-tree cell
-set palette {255 255 255  232 232 232  244 199 195  74 120 194  224 144 42  85 85 85  0 0 0  200 30 30}
+# white, core, keep-out, cell, flop, macro, pin, clock-tree cell, spare cell
+set palette {255 255 255  232 232 232  244 199 195  74 120 194  224 144 42  85 85 85  0 0 0  200 30 30  20 160 60}
 
 set row [lrepeat $width 0]
 set canvas [lrepeat $height $row]
@@ -80,6 +80,14 @@ foreach inst [$block getInsts] {
         fill_box [$inst getBBox] 3
     }
 }
+# spare cells last, drawn 1 um taller so that a group shows at this scale
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set box [$inst getBBox]
+        fill_box [odb::new_Rect [$box xMin] [expr {[$box yMin] - $dbu / 2}] [$box xMax] [expr {[$box yMax] + $dbu / 2}]] 8
+    }
+}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -89,21 +97,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-proc chunk {type data} {
-    set body $type$data
-    return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
-}
-
 set pixels ""
 foreach line $canvas {
     append pixels [binary format cc* 0 $line]
 }
-set png [binary format c8 {137 80 78 71 13 10 26 10}]
-append png [chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
-append png [chunk PLTE [binary format c* $palette]]
-append png [chunk IDAT [zlib compress $pixels 9]]
-append png [chunk IEND ""]
-
-set file [open $::env(FLOW_PICTURE) wb]
-puts -nonewline $file $png
-close $file
+source flow/png.tcl
+write_png $::env(FLOW_PICTURE) $width $height $palette $pixels

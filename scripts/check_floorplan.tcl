@@ -15,15 +15,18 @@ proc layer_number {name} {
     return $number
 }
 
-# flow settings
+# flow settings, a derivative's on top of the release's
 set settings {}
-set channel [open $settings_file]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(FLOW_[A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file [lsort -unique [list flow/flow.mk $settings_file]] {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(FLOW_[A-Z_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $channel
 }
-close $channel
+set narrow [dict exists $settings FLOW_DIE_WIDTH]
 foreach name {FLOW_CORE_UTILIZATION FLOW_ASPECT_RATIO FLOW_MACRO_HALO FLOW_MIN_LAYER FLOW_MAX_LAYER} {
     if {![dict exists $settings $name]} {
         fail "$settings_file does not set $name"
@@ -31,11 +34,15 @@ foreach name {FLOW_CORE_UTILIZATION FLOW_ASPECT_RATIO FLOW_MACRO_HALO FLOW_MIN_L
     }
 }
 set utilization_setting [dict get $settings FLOW_CORE_UTILIZATION]
-if {![string is double -strict $utilization_setting] || $utilization_setting < 45 || $utilization_setting > 55} {
-    fail "FLOW_CORE_UTILIZATION is '$utilization_setting', not about 50"
-}
-if {[dict get $settings FLOW_ASPECT_RATIO] ne "2"} {
-    fail "FLOW_ASPECT_RATIO is '[dict get $settings FLOW_ASPECT_RATIO]', not 2"
+if {$narrow} {
+    puts "outline set by FLOW_DIE_WIDTH [dict get $settings FLOW_DIE_WIDTH] and FLOW_DIE_HEIGHT [dict get $settings FLOW_DIE_HEIGHT]"
+} else {
+    if {![string is double -strict $utilization_setting] || $utilization_setting < 45 || $utilization_setting > 55} {
+        fail "FLOW_CORE_UTILIZATION is '$utilization_setting', not about 50"
+    }
+    if {[dict get $settings FLOW_ASPECT_RATIO] ne "2"} {
+        fail "FLOW_ASPECT_RATIO is '[dict get $settings FLOW_ASPECT_RATIO]', not 2"
+    }
 }
 set halo [dict get $settings FLOW_MACRO_HALO]
 if {![string is double -strict $halo] || $halo < 2} {
@@ -62,11 +69,53 @@ set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "utilization at the floorplan %.1f%%, core aspect %.2f" $utilization $aspect]
-if {$utilization < 45 || $utilization > 55} {
-    fail [format "utilization at the floorplan is %.1f%%, not about 50%%" $utilization]
+if {$narrow} {
+    # The narrow outline holds release 1.0's cells and macros on 80% of its
+    # die, so the floorplan stands near 65% and must leave room for repair.
+    if {$utilization < 55 || $utilization > 70} {
+        fail [format "utilization at the floorplan is %.1f%%, not within 55%% to 70%%" $utilization]
+    }
+} else {
+    if {$utilization < 45 || $utilization > 55} {
+        fail [format "utilization at the floorplan is %.1f%%, not about 50%%" $utilization]
+    }
+    if {$aspect < 1.9 || $aspect > 2.1} {
+        fail [format "core aspect ratio is %.2f, not 2" $aspect]
+    }
 }
-if {$aspect < 1.9 || $aspect > 2.1} {
-    fail [format "core aspect ratio is %.2f, not 2" $aspect]
+
+# outline of the narrow derivative: at most 80% of release 1.0's die width
+# (294.84 um), no taller than release 1.0, and within the area goal
+if {$narrow} {
+    set floorplan_dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_width [expr {double([$die dx]) / $floorplan_dbu}]
+    set die_height [expr {double([$die dy]) / $floorplan_dbu}]
+    set area_limit ""
+    set limits [open signoff/cxl_arbmux_narrow.limits.toml]
+    set in_goal 0
+    foreach line [split [read $limits] "\n"] {
+        if {[regexp {^figure\s*=\s*"die_area_um2"} $line]} {
+            set in_goal 1
+        } elseif {$in_goal && [regexp {^max\s*=\s*([0-9.]+)} $line -> value]} {
+            set area_limit $value
+            set in_goal 0
+        }
+    }
+    close $limits
+    puts [format "die %.3f x %.3f um, %.1f um2, limits width 235.9 um, height 149.58 um, area %s um2" \
+        $die_width $die_height [expr {$die_width * $die_height}] $area_limit]
+    if {$die_width > 235.9} {
+        fail [format "die width is %.3f um, above 235.9 um" $die_width]
+    }
+    if {$die_height > 149.58} {
+        fail [format "die height is %.3f um, above release 1.0's 149.58 um" $die_height]
+    }
+    if {$area_limit eq ""} {
+        fail "no die_area_um2 goal in signoff/cxl_arbmux_narrow.limits.toml"
+    } elseif {$die_width * $die_height > $area_limit} {
+        fail [format "die area is %.1f um2, above %s um2" [expr {$die_width * $die_height}] $area_limit]
+    }
 }
 odb::dbDatabase_destroy $floorplan_db
 
@@ -220,7 +269,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "macros $macros, soft keep-outs $keepouts"
-if {$keepouts == 0} {
+if {$narrow} {
+    puts "keep-outs not required: the packed replay pairs leave no gap narrower than a channel"
+} elseif {$keepouts == 0} {
     fail "the floorplan has no soft keep-outs"
 }
 
@@ -238,6 +289,9 @@ set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        continue
+    }
     if {[string match SDFH* $master]} {
         dict set scan_flops $name 0
         if {[off_chain $name]} {
@@ -370,6 +424,114 @@ dict for {name seen} $scan_flops {
 }
 if {$missed > 0} {
     fail "$missed scan flops are on no chain"
+}
+
+# spare groups: fixed, every input on the group's tie cell, outputs open,
+# within 30 um of every cell and about 1% of the cell area
+if {$narrow} {
+    set groups {}
+    set spare_area 0.0
+    set cell_area 0.0
+    set centres {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master_name]} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        set cell_area [expr {$cell_area + $area}]
+        set name [$inst getName]
+        if {![regexp {^(spare_[0-9]+_[0-9]+)_} $name -> group]} {
+            continue
+        }
+        set spare_area [expr {$spare_area + $area}]
+        dict lappend groups $group $inst
+        if {![$inst isFixed]} {
+            fail "spare cell $name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [[$other getInst] getName]
+                        }
+                    }
+                }
+                if {![string match ${group}_tie $driver]} {
+                    fail "spare input $name/[[$iterm getMTerm] getName] is not tied by ${group}_tie"
+                }
+            } elseif {[$iterm isOutputSignal] && ![string match TIE* $master_name]} {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    fail "spare output $name/[[$iterm getMTerm] getName] drives [$net getName]"
+                }
+            }
+        }
+    }
+    dict for {group members} $groups {
+        set left ""
+        set right ""
+        foreach inst $members {
+            set box [$inst getBBox]
+            if {$left eq "" || [$box xMin] < $left} {
+                set left [$box xMin]
+            }
+            if {$right eq "" || [$box xMax] > $right} {
+                set right [$box xMax]
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend centres [list [expr {($left + $right) / 2}] $y]
+        set kinds [lsort [lmap inst $members {lindex [split [[$inst getMaster] getName] _] 0}]]
+        foreach needed {SDFHx1 SDFHx1 TIELOx1} {
+            set position [lsearch $kinds $needed]
+            if {$position < 0} {
+                fail "spare group $group has no $needed"
+            } else {
+                set kinds [lreplace $kinds $position $position]
+            }
+        }
+    }
+    set farthest 0.0
+    set farthest_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne "" && $nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    set farthest [expr {$farthest / $dbu}]
+    set share [expr {100.0 * $spare_area / max($cell_area, 1.0)}]
+    puts [format "spares: %d groups, %.1f um2, %.2f%% of the cell area, farthest cell %.1f um from a group (%s)" \
+        [dict size $groups] $spare_area $share $farthest $farthest_cell]
+    if {[dict size $groups] == 0} {
+        fail "the derivative has no spare groups"
+    } else {
+        if {$farthest > 30.0} {
+            fail [format "cell %s is %.1f um from the nearest spare group, above 30 um" $farthest_cell $farthest]
+        }
+        if {$share < 0.5 || $share > 2.0} {
+            fail [format "spare cells are %.2f%% of the cell area, not about 1%%" $share]
+        }
+    }
 }
 
 # nothing above M7

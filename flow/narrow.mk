@@ -1,0 +1,20 @@
+# cxl_arbmux_narrow: release 1.1's RTL on the narrow outline (doc/floorplan.rst, Narrow outline)
+FLOW_DIR          = build/narrow/flow
+FLOW_THREADS      = 7
+FLOW_DESIGN_JSON  = build/eco/design.json
+FLOW_SYNTH_CONFIG = eco/config.mk
+
+# outline
+FLOW_DIE_WIDTH   = 235.8
+FLOW_DIE_HEIGHT  = 149.58
+FLOW_STRIP_WIDTH = 40
+FLOW_BAND_GAP    = 4.32
+
+# placement
+FLOW_PLACE_DENSITY = 0.75
+
+# spare groups, one every 29 x 18 um
+FLOW_SPARE_PITCH = 29 18
+FLOW_SPARE_CELLS = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+	INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L BUFx4_ASAP7_75t_SL \
+	SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

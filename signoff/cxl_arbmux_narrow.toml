@@ -1,0 +1,23 @@
+include = ["signoff/cxl_arbmux_narrow.limits.toml", "signoff/cxl_arbmux_block.toml"]
+design = "$design_json"
+patience = 3
+
+# release 1.1's patched RTL and bench, synthesized afresh and laid out on the
+# narrow outline; -D layout=... points a trial at another database
+[vars]
+design_json = "build/eco/design.json"
+layout = "build/narrow/flow"
+
+[files]
+synth = "build/narrow/flow/orfs/results/asap7/cxl_arbmux/base/1_2_yosys.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
+
+# replay timer expiry in a flit-decision cycle, and a status matched in the
+# cycle in which a replay ends
+[[extra_bench]]
+top = "cxl_edge_tb"
+files = ["tests/edge/cxl_edge_tb.sv"]
+inc = ["build/eco/src/tb", "tests/edge"]
+timescale = "1ns/1ps"
+plusargs = ["+test=timer_decision", "+test=status_replay_end"]
