@@ -44,6 +44,8 @@ narrow-signoff: $(ECO_DIR)/design.json
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_DIR)/narrow -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/narrow.log 2>&1 & run=$$!; \
+	$(MAKE) narrow-congestion || status=1; \
+	$(MAKE) narrow-check-floorplan || status=1; \
 	$(NARROW) check-clock-tree CLOCK_TREE_DB=$(NARROW_FLOW)/6_final.odb || status=1; \
 	$(NARROW) check-final || status=1; \
 	$(MAKE) narrow-check-floorplan-fail || status=1; \
