@@ -619,3 +619,175 @@ change.
 
 Both corners are loaded in every session (SS for setup, FF for hold). The SRAMs
 have only a typical view, which serves both corners under a 10% derate.
+
+Narrow derivative
+-----------------
+
+``cxl_arbmux_narrow`` is release 1.1's RTL on an outline for a processor that
+carries twelve ports side by side, so the die width is the figure that counts.
+The flow is the one above, run with ``FLOW_DERIVATIVE=narrow``, which takes
+``flow/narrow.mk`` on top of the release settings and keeps every stage in
+``build/narrow``. The outline replaces the utilization and aspect ratio as
+the input of ``flow/floorplan.tcl``.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Die width limit
+     - 80% of release 1.0's 294.84 um
+     - 235.9 um
+   * - Die area limit
+     - 80% of release 1.0's 44,102 um2
+     - 35,282 um2
+   * - Die height
+     - release 1.0's height
+     - 149.58 um
+   * - Core width
+     - die width of 235.8 um less 2 x 2.16 um, rounded down to the 0.054 um site
+     - 231.444 um (4,286 sites)
+   * - Core height
+     - 149.58 um less 2 x 2.16 um
+     - 145.26 um (538 rows)
+   * - Die
+     - core plus 2.16 um on each side
+     - 235.764 x 149.58 um (35,265.6 um2)
+   * - Standard cells
+     - release 1.1's synthesized cells with their scan twins
+     - 7,989 um2
+   * - Utilization at the floorplan
+     - (7,989 + 13,108 + taps) / 33,620
+     - 63.3%
+
+The 59 um that the outline gives up come out of the middle band. Release 1.0
+left 10.46 um between the two replay pairs of each half, 5.23 um between each
+outer macro and its neighbour (the core edge or the strip) and 20 um channels.
+The banks of neighbouring pairs face each other with their backs, where no
+pin lies, so they can stand back to back.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - South
+     - 0 to 38.88 um
+     - PHY registers in the bottom 6.48 um, the eight ``fakeregfile_64x64`` from 6.48 to 34.48 um, the elastic-buffer registers and the receive path up to the demux beside them
+   * - Middle
+     - 38.88 to 122.88 um
+     - The eight ``fakeram_256x128`` in four pairs, the replay registers in the channels, the pass-through and both CRC trees in the central strip
+   * - North
+     - 122.88 to 145.26 um
+     - Skid buffers, arbiter, flit builder, the egress register slices, the APB registers and the vLSMs
+
+The gap between the two SRAM bands shrinks from 8.1 um to 4.32 um, so both
+halos meet and the north band gains 3.8 um, which its link-layer registers
+need more than the south band needs a row of crossing.
+
+The central strip keeps its 40 um, because it holds both CRC trees and the
+540 pass-through and control pins at release 1.0's pitch. Each half is then
+(231.444 - 40) / 2 = 95.72 um wide, so the bit pitch is 0.374 um. A pair of
+replay banks fills its 47.86 um slot: 2 x 16.72 um of macro, a channel of
+14.26 um between the pin edges (10.26 um of rows inside the halos), and
+0.12 um between the backs of neighbouring pairs, so that snapping to the site
+grid never makes two macros overlap. The outer banks stand at the core edge
+and at the strip, with their halos outside the rows. Orientations follow
+release 1.0: bank 0 in MY and bank 1 in R0 with the pins facing the channel,
+the west elastic-buffer SRAMs in MY and the east ones in R0. Each elastic-buffer
+SRAM is centred in a slot of 23.93 um.
+
+No gap between macros is now narrower than a channel, so the floorplan needs
+no soft keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Spacing on one layer
+     - Tracks between pins
+   * - North, bit slices
+     - four pins for each bit on M5 and M7
+     - 0.187 um on M5, 0.187 um on M7
+     - 3.9 (M5, 0.048 um pitch), 2.9 (M7, 0.064 um pitch)
+   * - North, central strip
+     - ``pt_in`` and the handshakes
+     - 0.144 um
+     - as release 1.0
+   * - South, bit slices
+     - ``phy_tx_data`` on M5, ``phy_rx_data`` on M7
+     - 0.374 um
+     - 7.8 (M5), 5.8 (M7)
+   * - South, central strip
+     - ``pt_out``, PHY controls, clocks and resets
+     - 0.144 um
+     - as release 1.0
+   * - West
+     - APB, test controls and chain ends on M4 and M6
+     - 2.3 um
+     - as release 1.0
+
+Edges and order are those of release 1.0, and bit *k* of every data bus still
+sits at one x on both edges.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid of ``flow/pdn.tcl`` is kept with its pitches and offsets: M5 pairs
+every 5.4 um, four M5 pairs of its own over each elastic-buffer SRAM, M6
+pairs every 5.4 um and M7 pairs every 10.8 um. Each SRAM keeps the straps
+that cross it, so the current of an SRAM reaches the M7 pins through the same
+path as in release 1.0, and the narrower core only shortens the M6 runs.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spares.tcl`` places 64 groups on an 8 x 8 grid of targets, 28.9 um
+apart in x and 18.2 um in y, after global placement and ahead of every
+repair. A target that falls on a macro or its halo moves to the nearest row
+with room. Each group is one row of cells, 5.94 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Reason
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - The most used gates of release 1.1's change list
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - Polarity fixes
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - Two-input selects
+   * - ``BUFx4_ASAP7_75t_SL``
+     - 1
+     - The fanout buffer of release 1.1's repair
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - New registers, as release 1.1 needed two
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Ties every input of the group, clocks included
+
+Outputs are left open, and no spare flop is in a scan chain. Every cell but
+the flops is marked dont_touch, so that repair leaves the groups alone and
+``repair_tie_fanout`` does not split their tie nets. The flops stay free of
+the mark, because the tree builder stops on a dont_touch flop. All 768 spare
+cells take 102.6 um2, 1.2% of the cell area after detailed placement, and the
+farthest cell lies 22.8 um from the centre of a group. The floorplan check
+counts them and measures that distance.

@@ -460,6 +460,62 @@ sequence-error check. The runs that damage design flits (``lo_latency``,
 at the phases at which a NAK misses the decision cycle, and the partner counts
 the same gaps on both RTLs, all explained.
 
+Edge cases of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench stays as it is, so the two corners next to release 1.1's
+fixes have a bench of their own, ``tests/edge/cxl_edge_tb.sv``, which includes
+the flit package and the link partner of the patched bench and observes only
+ports. The sign-off runs it as an extra bench of ``cxl_arbmux_narrow`` in its
+coverage check, and ``make edge-bench`` runs it in CI.
+
+Neither corner shows at the ports, so each run first measures the delay from
+a partner flit to the event. Trials at all four slot phases each give a window
+of four cycles, in which a replay or an io grant lands at the first decision
+after the event, and the windows must overlap in exactly one delay. The corner
+trial then places the partner flit so that the event falls on the target
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Drives
+     - Expected
+   * - Replay timer expiry in a decision cycle
+     - ``timer_decision``
+     - Of two io flits of the design the second (13) is lost on the wire, and a partner NOP
+       acknowledges the first. An io flit's first beat is taken 2 cycles before the expiry,
+       which falls in a decision cycle (1037 cycles after the partner flit)
+     - NOP up to and including the expiry's decision, then replay 13, new 14 and NOPs. No
+       partner sequence error, every flit accepted in order, ``REPLAYS`` 5 and the other counters
+       0, io and cm Active with ``replay_active`` 0 before the expiry and at the end
+   * - Status matched as a replay ends
+     - ``status_replay_end``
+     - io is in L1 with a flit held at its ingress. The design's request for Active reaches the
+       partner, then 10 cache/mem flits are lost, and the timer replay resends the request and
+       the 10 flits. The partner's status is matched in the decision cycle of the last replayed
+       flit (14 cycles after the partner flit), and again one cycle earlier and later
+     - The held io flit goes at the next decision. Two more trials, with the match 3 and 4
+       cycles after the last replay grant, move the io grant from 4 to 8 cycles after that
+       decision. ``STATUS`` shows L1 before the status and Active after, ``ALMP_ERRORS`` 0,
+       ``REPLAYS`` 5, no partner sequence error
+
+Both runs pass on release 1.1's RTL. ``make edge-bench-fail`` shows each case
+failing on a wrong design. On release 1.0's RTL ``timer_decision`` fails, with
+new flit 14 in the expiry's decision slot and one partner sequence error. On a
+copy of release 1.1's RTL whose vLSM takes only a status matched outside a
+replay (``tests/edge/status_held_lost.patch``), ``status_replay_end`` fails
+with a NOP where the held flit was due.
+
+Release 1.0's RTL passes ``status_replay_end``. At this corner it moves the
+vLSM one cycle early, at the end of the last grant cycle, which no port shows,
+because the next decision comes 3 cycles later and ``STATUS`` is a snapshot.
+The case therefore checks that the held status is neither lost nor applied
+after the next decision, not the exact cycle in which it is applied. A lost
+flit is removed on the wire with no trace at the partner.
+
 Mutation check
 ~~~~~~~~~~~~~~
 
@@ -714,6 +770,14 @@ release 1.1's RTL and, with the second command, on release 1.0's RTL:
    signoff run signoff/cxl_arbmux_eco.toml --only design,bench
    signoff run signoff/cxl_arbmux_eco.toml --only design,bench -D design_json=build/eco/design_v10.json
 
+The edge cases of release 2.0 run in the coverage check of the derivative's
+configuration, whose logs are in ``coverage/line1`` of its output folder:
+
+.. code-block:: sh
+
+   make eco-src
+   signoff run signoff/cxl_arbmux_narrow.toml --only design,coverage --out build/signoff/edge
+
 Not covered
 -----------
 
@@ -735,8 +799,12 @@ Not covered
   that they were already in the egress slices.
 - The test enable of the snapshot clock gates in the APB registers (see
   Mutation check).
-- A replay-timer expiry in a decision cycle, which release 1.1 treats like a
-  NAK there. No run places the expiry in a particular cycle.
+- A replay-timer expiry in a decision cycle with an ALMP pending or with
+  ``phy_tx_hold`` high. ``timer_decision`` covers the expiry with a new flit
+  due in that slot.
+- A status matched as a replay ends when the replay was started by a NAK, or
+  ends by a NAK of ``next_seq`` or by a dropped request, and both edge cases
+  in latency-optimized mode.
 - In the sequence-error check, a partner NAK that the design loses (in its
   elastic buffer or by an ``rxclk`` reset) or receives late behind a stalled
   receive port. The check would then report a gap as unexplained. The runs that

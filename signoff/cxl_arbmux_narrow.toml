@@ -13,6 +13,13 @@ synth = "build/narrow/flow/orfs/results/asap7/cxl_arbmux/base/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
+# Spare cells: 64 groups named spare_<column>_<row>_*, each two NAND2x1, two
+# NOR2x1, two INVx1, an AOI22x1, an OAI22x1, a BUFx4 (SLVT), two SDFHx1 and a
+# TIELOx1, placed and fixed by flow/spares.tcl after global placement. They
+# are there for later metal-only fixes: every input tied low, outputs open,
+# flop clocks tied, no flop in a scan chain. The command judges them as
+# ordinary cells and needs no entry for them.
+
 # replay timer expiry in a flit-decision cycle, and a status matched in the
 # cycle in which a replay ends
 [[extra_bench]]
