@@ -11,7 +11,7 @@ FLOW_STRIP_WIDTH = 40
 FLOW_BAND_GAP    = 4.32
 
 # placement
-FLOW_PLACE_DENSITY = 0.75
+FLOW_PLACE_DENSITY = 0.65
 
 # spare groups, one every 29 x 18 um
 FLOW_SPARE_PITCH = 29 18
