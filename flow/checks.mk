@@ -1,4 +1,4 @@
-.PHONY: check-clock-tree check-final check-slvt-fail
+.PHONY: check-clock-tree check-clock-tree-fail check-final check-slvt-fail
 
 CLOCK_TREE_DB ?= $(FLOW_DIR)/6_final.odb
 CHECK_SOURCE_DB ?= $(FLOW_DIR)/6_final.odb
@@ -21,3 +21,12 @@ check-slvt-fail:
 		> build/checks/all_slvt_write.log 2>&1
 	! $(CHECK_VARIANT) CHECK_DB=build/checks/all_slvt.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/all_slvt.log 2>&1
 	grep "SLVT share is" build/checks/all_slvt.log
+
+# a copy with one lclk register behind six delay cells must fail on its skew
+check-clock-tree-fail:
+	mkdir -p build/checks
+	CHECK_SOURCE_DB=$(CLOCK_TREE_DB) CHECK_DB=build/checks/late_leaf.odb openroad -no_init -exit tests/checks/late_leaf.tcl \
+		> build/checks/late_leaf_write.log 2>&1
+	! CLOCK_CHECK_DB=build/checks/late_leaf.odb CLOCK_CHECK_MODES=func FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit \
+		scripts/check_clock_tree.tcl > build/checks/late_leaf.log 2>&1
+	grep "FAIL func SS lclk: insertion" build/checks/late_leaf.log

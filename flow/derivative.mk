@@ -46,12 +46,12 @@ narrow-signoff: $(ECO_DIR)/design.json
 	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_DIR)/narrow -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/narrow.log 2>&1 & run=$$!; \
 	$(MAKE) narrow-congestion || status=1; \
 	$(MAKE) narrow-check-floorplan || status=1; \
-	$(NARROW) check-clock-tree CLOCK_TREE_DB=$(NARROW_FLOW)/6_final.odb || status=1; \
+	$(NARROW) check-clock-tree check-clock-tree-fail CLOCK_TREE_DB=$(NARROW_FLOW)/6_final.odb || status=1; \
 	$(NARROW) check-final || status=1; \
 	$(MAKE) narrow-check-floorplan-fail || status=1; \
 	$(NARROW) check-slvt-fail CHECK_SOURCE_DB=$(NARROW_FLOW)/6_final.odb || status=1; \
 	$(MAKE) sim-scan-shift sim-scan-shift-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
-	$(MAKE) sim-occ-netlist NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
+	$(MAKE) sim-occ-netlist sim-occ-netlist-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) sim-occ-netlist-sdf sim-occ-netlist-sdf-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) own-checks own-checks-fail || status=1; \
 	$(MAKE) edge-bench-fail || status=1; \
