@@ -751,6 +751,18 @@ pairs every 5.4 um and M7 pairs every 10.8 um. Each SRAM keeps the straps
 that cross it, so the current of an SRAM reaches the M7 pins through the same
 path as in release 1.0, and the narrower core only shortens the M6 runs.
 
+Placement
+~~~~~~~~~
+
+Global placement runs at a target density of 0.65, as in release 1.0. The
+cells take half of the free rows when placed, and the clock trees and the
+hold repair add about a quarter to them (10,095 um2 after the trees), so the
+densest regions need that room. At 0.75 the placed database routed without
+overflow, but the hold buffers then legalized up to 30 um from their place,
+HPWL rose by 16% and the global route did not converge (run ``narrow20_1``).
+At 0.65 the largest move is 14.5 um, HPWL rises by 9%, and the global route
+after the trees ends without overflow, with 34.4% of the tracks used.
+
 Spare cells
 ~~~~~~~~~~~
 
