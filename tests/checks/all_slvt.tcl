@@ -5,6 +5,7 @@ set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin] && [$db findMaster $twin] ne "NULL"} {
+        $inst setDoNotTouch false
         $inst swapMaster [$db findMaster $twin]
     }
 }
