@@ -353,3 +353,27 @@ routing.
      -
      - 0 markers
      - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted
+   * - :doc:`signoff11_4`
+     - release 1.1 from an empty build folder (``make eco-signoff`` on a fresh clone of 0ed330a): SIGNOFF OPEN as ``signoff11_3``, of 128 figures only the RTL simulation's wall time differs
+     - +4.0 ps (sign-off)
+     - 0
+     - +2.0 ps (sign-off)
+     -
+     - 0 markers
+     - 481 cells added, 0 moved, 19 resized, 1,125 nets rerouted
+   * - :doc:`narrow20_1`
+     - ``cxl_arbmux_narrow`` from a clean checkout (commit 3aea5be), placement density 0.75: the placed database routes without overflow, the global route after the trees does not converge; stopped
+     - -3.9 ps (after the trees)
+     - -9.3 ps
+     - -3.5 ps (after the trees)
+     - not removed after 61 extra iterations
+     -
+     - die 235.764 x 149.58 um, 69.5% after the trees
+   * - :doc:`narrow20_2`
+     - ``cxl_arbmux_narrow`` from a clean checkout (``make narrow-signoff``, commit 1b55ca0), density 0.65: SIGNOFF FAIL on hold at FF (2 endpoints), signal slew (49 pins) and clock slew at TT (4 pins); equivalence, DRC, LVS and IR pass
+     - +12.4 ps (sign-off)
+     - 0
+     - -2.4 ps (sign-off)
+     - 0
+     - 0 markers
+     - die 235.764 x 149.58 um (35,266 um2), 64,122 cells, 69.6%
