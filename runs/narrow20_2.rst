@@ -70,11 +70,14 @@ What failed
        these paths
    * - Sign-off electrical, slew
      - 0.512 ns against 0.32 ns at SS, 49 to 50 pins
-     - The SE pins of the lclk gate clones of the transmit ingress. One repair buffer
-       (BUFx12f) drives 48 of them along the north band; release 1.0 has 14 on such a net
+     - The SE pins of the lclk gate clones of the flit builder and the transmit ingress.
+       One repair buffer (BUFx12f) drives 48 of them along the north band (68 fF), where
+       release 1.0 has 14 on such a net. Where the slew enters upstream of that buffer was
+       not read
    * - Sign-off clocks, clock slew at TT
      - 66.0 ps against 60 ps, 4 of 10,837 clock pins
-     - The rxclk reset synchronizers (``u_rxclk_l_reset_sync``); not read further
+     - The two rxclk reset synchronizers, 59 to 76 ps at their clock pins on the final
+       SPEF against 16 to 32 ps at the lclk ones; their branch of the tree was not read
    * - ``make views-check``
      - 2.3 ps against 2.0 ps tolerance
      - The Liberty model's setup slack at ``ll_io_rx_data[319]`` at SS and TT
