@@ -750,6 +750,11 @@ every 5.4 um, four M5 pairs of its own over each elastic-buffer SRAM, M6
 pairs every 5.4 um and M7 pairs every 10.8 um. Each SRAM keeps the straps
 that cross it, so the current of an SRAM reaches the M7 pins through the same
 path as in release 1.0, and the narrower core only shortens the M6 runs.
+The static IR drop on this grid, with 4 mW for each ``fakeram_256x128`` and
+1.5 mW for each ``fakeregfile_64x64`` on top of their Liberty power, is 1.42%
+on VDD (9.97 mV) and 1.41% on VSS (9.84 mV), both worst at the input buffers
+under the north edge, against 1.40% and 1.63% in release 1.0 (runs
+``narrow20_2`` and ``signoff_5``).
 
 Placement
 ~~~~~~~~~
@@ -761,7 +766,8 @@ densest regions need that room. At 0.75 the placed database routed without
 overflow, but the hold buffers then legalized up to 30 um from their place,
 HPWL rose by 16% and the global route did not converge (run ``narrow20_1``).
 At 0.65 the largest move is 14.5 um, HPWL rises by 9%, and the global route
-after the trees ends without overflow, with 34.4% of the tracks used.
+after the trees ends without overflow, with 34.4% of the tracks used (run
+``narrow20_2``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -800,6 +806,7 @@ Outputs are left open, and no spare flop is in a scan chain. Every cell but
 the flops is marked dont_touch, so that repair leaves the groups alone and
 ``repair_tie_fanout`` does not split their tie nets. The flops stay free of
 the mark, because the tree builder stops on a dont_touch flop. All 768 spare
-cells take 102.6 um2, 1.2% of the cell area after detailed placement, and the
-farthest cell lies 22.8 um from the centre of a group. The floorplan check
+cells take 102.6 um2, 1.2% of the cell area after detailed placement and 1.02%
+in the final database, and the farthest cell lies 22.9 um from the centre of
+a group (run ``narrow20_2``). The floorplan check
 counts them and measures that distance.
