@@ -35,7 +35,7 @@ them, and the one open item is the equivalence check's, whose proof leaves
 `signoff/pending` with a reason starting `tool:`, and an own check stands in
 for it. `signoff/pending` holds no row of release 1.0. The RTL of release
 1.0 is frozen as of commit 0fdf3a9. Release 2.0, the narrow derivative
-`cxl_arbmux_narrow`, was built and signed off from a clean checkout (run
+`cxl_arbmux_narrow`, was built and run through the sign-off from a clean checkout (run
 `narrow20_2`, commit 1b55ca0): SIGNOFF FAIL on hold at FF (-2.4 ps at two
 pass-through inputs), the slew of 49 gate-clone enable pins and the clock
 slew of 4 pins at TT, each listed in `signoff/pending`.
