@@ -6,12 +6,12 @@ NARROW_CONFIG   = signoff/cxl_arbmux_narrow.toml
 NARROW_VIEWS    = VIEWS_DB=$(NARROW_FLOW)/6_final.odb VIEWS_DIR=build/narrow/views
 
 .PHONY: narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds narrow-picture
-.PHONY: edge-bench edge-bench-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail edge-bench
+.PHONY: edge-bench edge-bench-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail
 
 narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds: $(ECO_DIR)/design.json
 	$(NARROW) $(patsubst narrow-%,%,$@)
 
-# global route of the placed database and its map of demand
+# global route of the placed database and its map of gcell usage
 narrow-congestion: $(ECO_DIR)/design.json
 	$(NARROW) flow-congestion FLOW_CONGESTION_MAP=runs/congestion_narrow_placed.png
 

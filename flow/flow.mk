@@ -231,7 +231,7 @@ flow-picture:
 	FLOW_PICTURE_DB=$(FLOW_DIR)/3_2_detail_place.odb FLOW_PICTURE=runs/layout_placed.png \
 		openroad -no_init -exit flow/picture.tcl
 
-# global route of the placed database with a map of its demand, to judge a
+# global route of the placed database with a map of its gcell usage, to judge a
 # floorplan ahead of the clock trees
 FLOW_CONGESTION_MAP ?= $(FLOW_DIR)/reports/congestion_placed.png
 

@@ -1,4 +1,4 @@
-# cxl_arbmux_narrow: release 1.1's RTL on the narrow outline (doc/floorplan.rst, Narrow outline)
+# cxl_arbmux_narrow: release 1.1's RTL on the narrow outline (floorplan document, section Narrow derivative)
 FLOW_DIR          = build/narrow/flow
 FLOW_THREADS      = 7
 FLOW_DESIGN_JSON  = build/eco/design.json

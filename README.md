@@ -172,7 +172,7 @@ Figures of release 2.0 from run `narrow20_2` (`make narrow-signoff` on a
 clean clone of commit 1b55ca0); release 1.0's from `signoff_5` (commit fc10d22)
 and, for the clock trees and SLVT share, `signoff_4` (commit 8a712dd).
 
-| Figure | Release 1.0 (run) | Release 2.0 (`narrow20_2`) | Status |
+| Figure | Release 1.0 (run; `signoff_5` is commit fc10d22, `signoff_4` commit 8a712dd) | Release 2.0 (`narrow20_2`, commit 1b55ca0) | Status |
 |---|---|---|---|
 | Die width | 294.84 um (`signoff_5`) | 235.764 um, limit 235.9 um | closed: floorplan check |
 | Die area | 44,102 um2 (`signoff_5`) | 35,266 um2, goal at most 35,282 | closed: goal passes |
