@@ -8,7 +8,8 @@ ECO_NETLIST = $(ECO_ORFS)/1_2_yosys.v
 .PHONY: eco-src eco-synth
 
 # patched copy of the RTL, bench and design description; the design
-# description of release 1.0's RTL with the patched bench goes beside it
+# descriptions of release 1.0's RTL (src_v10) and of release 2.0's, without
+# eco/rtl21.patch (src_v20), each with the patched bench, go beside it
 $(ECO_DIR)/src.key: flow-force
 	$(call flow_key,$(ECO_PATCHES) $(FLOW_RTL) tb/* design.json,)
 
@@ -19,8 +20,11 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.key
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cp -r rtl $(ECO_DIR)/src_v10/
 	cp -r $(ECO_SRC)/tb $(ECO_DIR)/src_v10/
+	rm -rf $(ECO_DIR)/src_v20 && cp -r $(ECO_SRC) $(ECO_DIR)/src_v20
+	patch -R -d $(ECO_DIR)/src_v20 -p1 --no-backup-if-mismatch < eco/rtl21.patch
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_DIR)/src_v10 > $(ECO_DIR)/design_v10.json
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_DIR)/src_v20 > $(ECO_DIR)/design_v20.json
 
 eco-src: $(ECO_DIR)/design.json
 
