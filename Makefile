@@ -3,7 +3,7 @@ SIGNOFF_DIR    = build/signoff
 # cores for the whole run of make signoff
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: all ci signoff function-ci bench mutants own-checks own-checks-fail sim-occ sim-four-state model-selftest
+.PHONY: all ci signoff function-ci bench mutants own-checks own-checks-fail sim-occ sim-four-state sim-snapshot-hold model-selftest
 
 all: ci
 
@@ -16,7 +16,7 @@ include eco/eco.mk
 include flow/derivative.mk
 
 # checks that CI runs at every landing
-ci: function-ci eco-function-ci eco-bench-v10-fail edge-bench edge-bench-fail own-checks own-checks-fail flow-ci
+ci: function-ci eco-function-ci eco-bench-v10-fail edge-bench edge-bench-fail edge-bench-v20-fail own-checks own-checks-fail flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function -j 8
@@ -27,7 +27,7 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
 
-own-checks: model-selftest sim-occ sim-four-state
+own-checks: model-selftest sim-occ sim-four-state sim-snapshot-hold
 
 model-selftest:
 	python3 model/cxl_flit.py --self-test
@@ -38,8 +38,11 @@ sim-occ:
 sim-four-state:
 	bash scripts/sim_four_state.sh
 
+sim-snapshot-hold: $(ECO_DIR)/design.json
+	bash scripts/sim_snapshot_hold.sh
+
 # each own simulation must also reject a deliberately wrong input
-own-checks-fail:
+own-checks-fail: $(ECO_DIR)/design.json
 	mkdir -p build
 	! bash scripts/sim_occ.sh --bad > build/sim_occ_bad.log 2>&1
 	grep -q "3 functional pulses" build/sim_occ_bad.log
@@ -47,6 +50,8 @@ own-checks-fail:
 	grep -q "high pulse of 0.1000 ns" build/sim_occ_short.log
 	! bash scripts/sim_four_state.sh --drop lrst_n > build/sim_four_state_drop.log 2>&1
 	grep -q "FAIL" build/sim_four_state_drop.log
+	! bash scripts/sim_snapshot_hold.sh --mutant > build/sim_snapshot_hold_mutant.log 2>&1
+	grep -q "^FAIL cycle [0-9]*: snapshot changed" build/sim_snapshot_hold_mutant.log
 
 # every stage from a clean checkout to GDS, then the whole sign-off with the
 # own scripts beside it; each step runs even when an earlier check fails, and

@@ -460,11 +460,11 @@ sequence-error check. The runs that damage design flits (``lo_latency``,
 at the phases at which a NAK misses the decision cycle, and the partner counts
 the same gaps on both RTLs, all explained.
 
-Edge cases of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Edge cases
+~~~~~~~~~~
 
-The locked bench stays as it is, so the two corners next to release 1.1's
-fixes have a bench of their own, ``tests/edge/cxl_edge_tb.sv``, which includes
+The locked bench stays as it is, so the corners next to the repairs of
+releases 1.1 and 2.1 have a bench of their own, ``tests/edge/cxl_edge_tb.sv``, which includes
 the flit package and the link partner of the patched bench and observes only
 ports. The sign-off runs it as an extra bench of ``cxl_arbmux_narrow`` in its
 coverage check, and ``make edge-bench`` runs it in CI.
@@ -501,13 +501,41 @@ cycle.
        cycles after the last replay grant, move the io grant from 4 to 8 cycles after that
        decision. ``STATUS`` shows L1 before the status and Active after, ``ALMP_ERRORS`` 0,
        ``REPLAYS`` 5, no partner sequence error
+   * - Request after a status held over a replay
+     - ``status_request_held``
+     - cm Active, ``VLSM_TARGET`` cm L2, the design's request for L2 sent. The partner stops
+       acknowledging until the timer replay of 20 cm flits, and during it sends status cm L2 and
+       then request cm Reset, while ``VLSM_TARGET`` is written to cm Reset
+     - Status cm Reset sent after the replay and no own request for Reset, ``ALMP_ERRORS`` 0,
+       the partner in Reset with nothing pending, ``STATUS`` cm Reset
+   * - NAK in the cycle a flit takes its number
+     - ``nak_on_number``
+     - A timer replay of 8 flits, a partner io flit during it so that the next new flit carries
+       an ACK header, and the first replayed flit damaged so that the partner naks the new flit.
+       The NAK is placed 1 cycle before, in, and 1 to 3 cycles after the numbering cycle
+     - From the numbering cycle on, the first slot after the new flit that is not a NOP is its
+       replay, 8 cycles later. One cycle before it, the new flit carries SEQ. No partner
+       sequence error in any trial
+   * - Short link-down
+     - ``short_link_down``
+     - The partner streams io flits, each tagged with its link-up, past the wrap of its
+       numbering, the io receive port is stalled for the last 14 (ending with SEQ 0), and
+       ``phy_link_up`` drops for 20, 5 and 40 cycles
+     - After each link-up every flit delivered carries that link-up's tag, in order and once,
+       and both vLSMs reach Active
 
-Both runs pass on release 1.1's RTL. ``make edge-bench-fail`` shows each case
+The bench checks every flit at ``ll_io_rx`` and ``ll_cm_rx`` against the
+partner's payload, in order and never twice. All five runs pass on the RTL of
+release 2.1. ``make edge-bench-fail`` shows each case
 failing on a wrong design. On release 1.0's RTL ``timer_decision`` fails, with
 new flit 14 in the expiry's decision slot and one partner sequence error. On a
 copy of release 1.1's RTL whose vLSM takes only a status matched outside a
 replay (``tests/edge/status_held_lost.patch``), ``status_replay_end`` fails
-with a NOP where the held flit was due.
+with a NOP where the held flit was due. ``make edge-bench-v20-fail`` runs the
+bench on release 2.0's RTL (without ``eco/rtl21.patch``), where the three new
+cases fail: ``ALMP_ERRORS`` reads 1 after the held status, the slot after the
+NAK carries a new flit instead of the replay, and a flit of the previous
+link-up is delivered after the link-up.
 
 Release 1.0's RTL passes ``status_replay_end``. At this corner it moves the
 vLSM one cycle early, at the end of the last grant cycle, which no port shows,
@@ -546,12 +574,19 @@ leaked ``pclk`` edge comes 1.25 ns before a ``scan_clk`` edge, and the ``apb``
 run reports 8 errors (APB outputs changing 3.75 ns after a rising ``scan_clk``
 edge, and ``apb_pready`` already low at the access edge).
 
-A clock gate whose test enable is inverted in the status snapshot of the APB
-registers is not covered, because no port can show it. In functional mode the
-gate is then always open, so the snapshot is refreshed in every cycle. The
-specification bounds only the age of a ``STATUS`` or counter read (at most 8
-``pclk`` cycles), so a fresher value is always correct. With the test enable of
-both snapshot gates inverted every run passes.
+A clock gate whose test enable is inverted in the status copy of the APB
+registers (``u_apb_regs.u_status_gate``) survives the sign-off's mutation
+check. In functional mode the gate is then always open, so ``status_copy``
+(``pclk``) loads the 89-bit ``snapshot`` (``lclk``) on every ``pclk`` edge. That
+crossing has no synchronizer, and it is safe only because ``snapshot`` is held
+from before each load to after it (the qualified crossing entry of
+``u_apb_regs.snapshot``). With the gate open, a counter stepping from 0x00FF to
+0x0100 can be read as 0x01FF or 0x0000, a value that it never held. A
+zero-delay simulation cannot show such a read, and the sign-off's bench sees
+only ports, so no bench run fails. ``make sim-snapshot-hold`` checks the hold
+inside the design instead (control document, section Verification) and fails
+on this mutant, so the own checks kill it while the sign-off still counts it
+as surviving.
 
 Figures
 -------
@@ -797,8 +832,12 @@ Not covered
 - After a link-down without reset, beats that arrive at ``ll_*_rx`` within 12
   cycles are accepted if they continue the expected flits, without checking
   that they were already in the egress slices.
-- The test enable of the snapshot clock gates in the APB registers (see
-  Mutation check).
+- Beats that the PHY delivers while ``phy_link_up`` is low. The stale mark
+  takes the write pointer through its synchronizer, so such beats written in
+  the last two or three ``lclk`` cycles before the link is up are checked as
+  new. The partner of ``short_link_down`` is silent while the link is down.
+- A flit cut off on the PHY by a link-down. The partner of every run finishes
+  the flit it is sending.
 - A replay-timer expiry in a decision cycle with an ALMP pending or with
   ``phy_tx_hold`` high. ``timer_decision`` covers the expiry with a new flit
   due in that slot.

@@ -6,7 +6,7 @@ NARROW_CONFIG   = signoff/cxl_arbmux_narrow.toml
 NARROW_VIEWS    = VIEWS_DB=$(NARROW_FLOW)/6_final.odb VIEWS_DIR=build/narrow/views
 
 .PHONY: narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds narrow-picture
-.PHONY: edge-bench edge-bench-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail
+.PHONY: edge-bench edge-bench-fail edge-bench-v20-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail
 
 narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds: $(ECO_DIR)/design.json
 	$(NARROW) $(patsubst narrow-%,%,$@)
@@ -54,7 +54,7 @@ narrow-signoff: $(ECO_DIR)/design.json
 	$(MAKE) sim-occ-netlist sim-occ-netlist-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) sim-occ-netlist-sdf sim-occ-netlist-sdf-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) own-checks own-checks-fail || status=1; \
-	$(MAKE) edge-bench-fail || status=1; \
+	$(MAKE) edge-bench-fail edge-bench-v20-fail || status=1; \
 	$(MAKE) -j 2 views $(NARROW_VIEWS) || status=1; \
 	$(MAKE) views-check views-check-fail $(NARROW_VIEWS) || status=1; \
 	$(MAKE) views-sdc-check views-sdc-check-fail $(NARROW_VIEWS) || status=1; \
@@ -70,6 +70,9 @@ edge-bench: $(ECO_DIR)/design.json
 	signoff run $(NARROW_CONFIG) --only design,coverage --out $(SIGNOFF_DIR)/edge -j 8
 	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=timer_decision.log"
 	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=status_replay_end.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=status_request_held.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=nak_on_number.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=short_link_down.log"
 
 # release 1.0's RTL must fail the timer case, and a copy of the patched RTL
 # that drops a status held through a replay must fail the status case
@@ -86,3 +89,16 @@ edge-bench-fail: $(ECO_DIR)/design.json
 		--out $(EDGE_DIR)/held_lost_run > $(EDGE_DIR)/held_lost.log 2>&1
 	grep -q "status at replay end, shift 0: slot decided in cycle [0-9]* carries NOP, expected new" \
 		"$(EDGE_DIR)/held_lost_run/coverage/line1/test=status_replay_end.log"
+
+# release 2.0's RTL, without eco/rtl21.patch, must fail the three cases that
+# the patch repairs
+edge-bench-v20-fail: $(ECO_DIR)/design.json
+	mkdir -p $(EDGE_DIR)
+	! signoff run $(NARROW_CONFIG) --only design,coverage -D design_json=$(ECO_DIR)/design_v20.json \
+		--out $(EDGE_DIR)/v20 -j 8 > $(EDGE_DIR)/v20.log 2>&1
+	grep -q "held status: ALMP_ERRORS reads 1, expected 0" \
+		"$(EDGE_DIR)/v20/coverage/line1/test=status_request_held.log"
+	grep -q "nak on number, offset 0: slot decided in cycle [0-9]* carries new [0-9]*, expected replay [0-9]*" \
+		"$(EDGE_DIR)/v20/coverage/line1/test=nak_on_number.log"
+	grep -q "short link-down, [0-9]* cycles: ll_io_rx delivered a flit of link-up [0-9]* (index [0-9]*) in link-up [0-9]*" \
+		"$(EDGE_DIR)/v20/coverage/line1/test=short_link_down.log"

@@ -20,11 +20,13 @@ gds = "$layout/6_final.gds"
 # flop clocks tied, no flop in a scan chain. The command judges them as
 # ordinary cells and needs no entry for them.
 
-# replay timer expiry in a flit-decision cycle, and a status matched in the
-# cycle in which a replay ends
+# replay timer expiry in a flit-decision cycle, a status matched in the cycle
+# in which a replay ends, a request judged after a status held over a replay,
+# a NAK taken as its flit takes its number, and a short link-down
 [[extra_bench]]
 top = "cxl_edge_tb"
 files = ["tests/edge/cxl_edge_tb.sv"]
 inc = ["build/eco/src/tb", "tests/edge"]
 timescale = "1ns/1ps"
-plusargs = ["+test=timer_decision", "+test=status_replay_end"]
+plusargs = ["+test=timer_decision", "+test=status_replay_end", "+test=status_request_held",
+            "+test=nak_on_number", "+test=short_link_down"]

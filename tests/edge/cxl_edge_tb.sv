@@ -16,10 +16,14 @@ module cxl_edge_tb;
 
   // slot codes: a new flit is its number, a replayed flit is offset by REPLAYED
   localparam int SLOT_NOP = -1;
+  localparam int NO_CODE = -2;
   localparam int REPLAYED = 1024;
 
   localparam int TIMER_LIMIT = 1024;
   localparam int WINDOW = 10;
+  localparam int HELD_WINDOW = 20;
+  localparam int NAK_WINDOW = 8;
+  localparam int STALLED = 14;
 
   // ports
   logic lclk = 1'b0;
@@ -32,6 +36,7 @@ module cxl_edge_tb;
   logic [1:0] tx_sof = '0;
   logic [511:0] tx_data [0:1];
   wire [1:0] tx_ready;
+  logic [1:0] rx_ready = 2'b11;
   wire [1:0] rx_valid;
   wire [1:0] rx_sof;
   wire [511:0] rx_data [0:1];
@@ -71,11 +76,11 @@ module cxl_edge_tb;
     .ll_io_rx_valid (rx_valid[0]),
     .ll_io_rx_sof   (rx_sof[0]),
     .ll_io_rx_data  (rx_data[0]),
-    .ll_io_rx_ready (1'b1),
+    .ll_io_rx_ready (rx_ready[0]),
     .ll_cm_rx_valid (rx_valid[1]),
     .ll_cm_rx_sof   (rx_sof[1]),
     .ll_cm_rx_data  (rx_data[1]),
-    .ll_cm_rx_ready (1'b1),
+    .ll_cm_rx_ready (rx_ready[1]),
     .pt_in          (528'd0),
     .pt_out         (pt_out),
     .phy_tx_valid   (phy_tx_valid),
@@ -118,6 +123,7 @@ module cxl_edge_tb;
 
   // transmit monitor
   bit monitor_up = 1'b0;
+  bit tx_quiet = 1'b0;
   longint slot_base = 0;
   flit_t slot_flit = '0;
   int dut_next = 0;
@@ -125,12 +131,16 @@ module cxl_edge_tb;
   flit_t dut_sent [0:1023];
   int slot_code [longint];
   int slot_type [longint];
+  logic [15:0] slot_header [longint];
+  logic [23:0] slot_almp [longint];
   longint last_decision = -1;
   logic [23:0] last_almp = '0;
   int dut_naks = 0;
   int lose_first = -1;
   int lose_last = -1;
   int lost_flits = 0;
+  int corrupt_code = NO_CODE;
+  int corrupted = 0;
 
   // link-layer transmit drivers, io at index 0
   int tx_waiting [0:1] = '{0, 0};
@@ -142,7 +152,18 @@ module cxl_edge_tb;
   int partner_taken [0:1] = '{0, 0};
   longint first_beat_cycle [0:1] = '{-1, -1};
 
+  // link-layer receive monitor, flits tagged with their link-up and index
+  int link_epoch = 0;
+  string rx_label = "receive";
+  int rx_beat [0:1] = '{-1, -1};
+  bit rx_stale [0:1] = '{1'b0, 1'b0};
+  flit_t rx_flit [0:1];
+  flit_t rx_expect [0:1][$];
+  int rx_taken [0:1] = '{0, 0};
+
   // partner transmit
+  int partner_want = NOP;
+  int partner_payloads = 0;
   bit partner_auto = 1'b0;
   longint partner_from = 0;
   longint partner_at = -1;
@@ -154,6 +175,11 @@ module cxl_edge_tb;
   // lags measured in the run, from the start of a partner flit
   int timer_lag = 0;
   int status_lag = 0;
+  int nak_lag = 0;
+
+  // register write beside partner flits
+  bit target_written = 1'b0;
+  longint target_cycle = 0;
 
   // clocks
   initial begin
@@ -220,9 +246,25 @@ module cxl_edge_tb;
       end
     end
 
-    if (!monitor_up && phy_link_up && phy_tx_valid === 1'b1) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (rx_valid[channel] === 1'b1 && rx_ready[channel]) begin
+        take_beat(channel);
+      end
+    end
+
+    // a link-down ends the slots, and the next link-up starts from sequence number 0
+    if (monitor_up && !phy_link_up) begin
+      monitor_up = 1'b0;
+      tx_quiet = 1'b0;
+    end
+    if (!monitor_up && phy_tx_valid !== 1'b1) begin
+      tx_quiet = 1'b1;
+    end
+    if (!monitor_up && tx_quiet && phy_link_up && phy_tx_valid === 1'b1) begin
       monitor_up = 1'b1;
       slot_base = cycle;
+      dut_next = 0;
+      dut_ack = 0;
       partner.link_up(1'b0);
       partner_from = cycle + 8;
     end
@@ -238,6 +280,45 @@ module cxl_edge_tb;
     end
   endfunction
 
+  function automatic void take_beat(int channel);
+    string port = channel == 0 ? "ll_io_rx" : "ll_cm_rx";
+    int epoch;
+    int index;
+    if (rx_sof[channel] === 1'b1) begin
+      // a flit cut short by a link-down is dropped
+      if (rx_beat[channel] >= 0 && monitor_up) begin
+        fail($sformatf("%s sof inside a flit", port));
+      end
+      rx_beat[channel] = 0;
+      epoch = int'(rx_data[channel][16 +: 16]);
+      index = int'(rx_data[channel][32 +: 16]);
+      rx_stale[channel] = epoch != link_epoch;
+      if (rx_stale[channel]) begin
+        fail($sformatf("%s: %s delivered a flit of link-up %0d (index %0d) in link-up %0d", rx_label, port, epoch,
+                       index, link_epoch));
+      end
+    end else if (rx_beat[channel] < 0) begin
+      fail($sformatf("%s beat without sof", port));
+      return;
+    end
+    rx_flit[channel][512*rx_beat[channel] +: 512] = rx_data[channel];
+    if (rx_beat[channel] < 3) begin
+      rx_beat[channel]++;
+      return;
+    end
+
+    rx_beat[channel] = -1;
+    if (rx_stale[channel]) begin
+      return;
+    end
+    if (rx_taken[channel] >= rx_expect[channel].size()
+        || !same_payload(rx_flit[channel], rx_expect[channel][rx_taken[channel]], 1'b0)) begin
+      fail($sformatf("%s: %s flit %0d of link-up %0d delivered out of order, twice or changed", rx_label, port,
+                     rx_taken[channel], link_epoch));
+    end
+    rx_taken[channel]++;
+  endfunction
+
   function automatic void take_flit(longint slot_start, flit_t flit);
     longint decision = slot_start - 4;
     int flit_type = int'(flit[1:0]);
@@ -247,6 +328,7 @@ module cxl_edge_tb;
     int channel;
     bit accepted;
     int accepted_number;
+    bit corrupt;
 
     if (crc_status(flit, 1'b0) != 2'b11) begin
       fail($sformatf("flit with a bad CRC (header %04h)", flit[15:0]));
@@ -281,10 +363,12 @@ module cxl_edge_tb;
         tx_sent[channel]++;
       end else begin
         last_almp = flit[16 +: 24];
+        slot_almp[decision] = last_almp;
       end
     end
     slot_code[decision] = code;
     slot_type[decision] = flit_type;
+    slot_header[decision] = flit[15:0];
     last_decision = decision;
 
     // the lost flits never reach the partner
@@ -292,7 +376,12 @@ module cxl_edge_tb;
       lost_flits++;
       return;
     end
-    partner.receive(flit, 1'b0, accepted, accepted_number);
+    corrupt = code == corrupt_code;
+    if (corrupt) begin
+      corrupt_code = NO_CODE;
+      corrupted++;
+    end
+    partner.receive(flit, corrupt, accepted, accepted_number);
     if (accepted && (flit_type == IO || flit_type == CM)) begin
       channel = flit_type - 1;
       if (partner_taken[channel] >= tx_sent[channel]
@@ -304,6 +393,14 @@ module cxl_edge_tb;
     end
   endfunction
 
+  function automatic flit_t tagged_flit();
+    flit_t flit = random_flit();
+    flit[16 +: 16] = 16'(link_epoch);
+    flit[32 +: 16] = 16'(partner_payloads);
+    partner_payloads++;
+    return flit;
+  endfunction
+
   // partner transmit, driven on the falling edge of rxclk
   function automatic void partner_send();
     cxl_link_partner::slot_kind_t kind;
@@ -311,7 +408,11 @@ module cxl_edge_tb;
     int flit_type;
     int command;
     int carried;
-    partner_flit = partner.next_flit(NOP, '0, kind, number, flit_type);
+    flit_t content = partner_want == NOP ? '0 : tagged_flit();
+    partner_flit = partner.next_flit(partner_want, content, kind, number, flit_type);
+    if (kind == cxl_link_partner::SLOT_PAYLOAD) begin
+      rx_expect[flit_type - 1].push_back(partner_flit);
+    end
     partner_beat = 0;
     command = int'(partner_flit[3:2]);
     carried = int'(partner_flit[15:6]);
@@ -466,6 +567,18 @@ module cxl_edge_tb;
     wait_cycles(40);
   endtask
 
+  // flits of the last link-up that are still expected are gone with it
+  function automatic void link_rise();
+    phy_link_up = 1'b1;
+    link_epoch++;
+    partner_payloads = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      rx_beat[channel] = -1;
+      rx_expect[channel].delete();
+      rx_taken[channel] = 0;
+    end
+  endfunction
+
   task automatic bring_up();
     #(40.0 * period_ns);
     @(negedge lclk);
@@ -476,7 +589,7 @@ module cxl_edge_tb;
     presetn = 1'b1;
     repeat (12) @(posedge pclk);
     @(negedge lclk);
-    phy_link_up = 1'b1;
+    link_rise();
     for (int count = 0; !monitor_up; count++) begin
       if (count == 400) begin
         fail("no flit after phy_link_up");
@@ -567,8 +680,8 @@ module cxl_edge_tb;
     if (partner.seq_errors != 0) begin
       fail($sformatf("partner counted %0d sequence errors, expected 0", partner.seq_errors));
     end
-    if (partner.crc_errors != 0) begin
-      fail($sformatf("partner counted %0d CRC errors", partner.crc_errors));
+    if (partner.crc_errors != corrupted) begin
+      fail($sformatf("partner counted %0d CRC errors, expected %0d", partner.crc_errors, corrupted));
     end
     if (partner.almp_errors != 0) begin
       fail($sformatf("partner saw %0d unexpected ALMPs", partner.almp_errors));
@@ -852,6 +965,342 @@ module cxl_edge_tb;
     check_counters($size(shifts));
   endtask
 
+  // the design asks for cm L2 and its request and a window of cm flits are resent by the replay timer. In the
+  // replay the partner sends its status for L2, moving to L2, and then its request for Reset, which is legal from
+  // L2 and must be answered once the held status has been applied.
+  task automatic run_status_request_held();
+    string label = "held status";
+    int request;
+    longint request_decision;
+    longint replay_decision;
+    longint last_replay;
+    longint answer_decision = -1;
+    string pending;
+    logic [31:0] value;
+    bring_up();
+
+    request = dut_next;
+    apb_write(REG_VLSM_TARGET, {25'd0, 3'(VLSM_L2), 1'b0, 3'(VLSM_ACTIVE)});
+    wait_code(request, last_decision, 400, request_decision);
+    if (slot_type[request_decision] != ALMP || last_almp != almp_message(ALMP_REQUEST, 1, VLSM_L2)) begin
+      fail($sformatf("%s: flit %0d is not the cm request for L2", label, request));
+    end
+    tx_from[1] = 0;
+    tx_waiting[1] = HELD_WINDOW;
+
+    wait_code(REPLAYED + request, request_decision, 1400, replay_decision);
+    if (replay_decision < 0) begin
+      return;
+    end
+    if (replay_decision != decision_from(request_decision + 2 + TIMER_LIMIT)) begin
+      fail($sformatf("%s: replay decided in cycle %0d, expected %0d", label, replay_decision,
+                     decision_from(request_decision + 2 + TIMER_LIMIT)));
+    end
+    last_replay = replay_decision + 4 * HELD_WINDOW;
+
+    // partner status and request, design target
+    target_written = 1'b0;
+    fork
+      begin
+        apb_write(REG_VLSM_TARGET, {25'd0, 3'(VLSM_RESET), 1'b0, 3'(VLSM_ACTIVE)});
+        target_written = 1'b1;
+        target_cycle = cycle;
+      end
+    join_none
+    partner.target[1] = VLSM_RESET;
+    partner_shot(replay_decision + 12);
+    if (shot_flit[1:0] != 2'(ALMP) || shot_flit[16 +: 24] != almp_message(ALMP_STATUS, 1, VLSM_L2)) begin
+      fail($sformatf("%s: partner flit is not the status cm L2 (header %04h)", label, shot_flit[15:0]));
+    end
+    partner_shot(replay_decision + 16);
+    if (shot_flit[1:0] != 2'(ALMP) || shot_flit[16 +: 24] != almp_message(ALMP_REQUEST, 1, VLSM_RESET)) begin
+      fail($sformatf("%s: partner flit is not the request cm Reset (header %04h)", label, shot_flit[15:0]));
+    end
+    wait (target_written);
+    $display("INFO %s: partner status and request start in cycles %0d and %0d, VLSM_TARGET written by cycle %0d",
+             label, replay_decision + 12, replay_decision + 16, target_cycle);
+    $display("INFO %s: replay decided in cycles %0d to %0d", label, replay_decision, last_replay);
+    quiesce();
+    show_slots(label, last_replay, last_decision);
+
+    for (longint decision = last_replay + 4; decision <= last_decision; decision += 4) begin
+      if (!slot_almp.exists(decision)) begin
+        continue;
+      end
+      if (slot_almp[decision] == almp_message(ALMP_STATUS, 1, VLSM_RESET) && answer_decision < 0) begin
+        answer_decision = decision;
+      end else if (slot_almp[decision] == almp_message(ALMP_REQUEST, 1, VLSM_RESET)) begin
+        fail($sformatf("%s: design sent its own request cm Reset in decision cycle %0d", label, decision));
+      end
+    end
+    if (answer_decision < 0) begin
+      fail($sformatf("%s: no status cm Reset from the design after the replay", label));
+    end
+    if (partner.state[1] != VLSM_RESET || partner.pending[1] >= 0) begin
+      pending = partner.pending[1] < 0 ? "nothing" : $sformatf("state %0d", partner.pending[1]);
+      fail($sformatf("%s: partner cm vLSM in state %0d with %s pending, expected Reset with nothing pending", label,
+                     partner.state[1], pending));
+    end
+    settle_snapshot();
+    apb_read(REG_ALMP_ERRORS, value);
+    if (value != 0) begin
+      fail($sformatf("%s: ALMP_ERRORS reads %0d, expected 0", label, value));
+    end
+    check_status(label, VLSM_ACTIVE, VLSM_RESET, 1'b0);
+    check_partner();
+    check_counter(REG_CRC_ERRORS, "CRC_ERRORS", 0);
+    check_counter(REG_SEQ_ERRORS, "SEQ_ERRORS", 0);
+    check_counter(REG_DROPS, "DROPS", 0);
+    check_counter(REG_REPLAYS, "REPLAYS", 1);
+  endtask
+
+  // an io flit corrupted on the wire is naked by the partner and replayed at the first decision after the design
+  // takes the NAK, so each phase bounds the lag from the partner flit to that cycle
+  task automatic nak_lag_trial(input int offset, output longint start, output longint replay_decision);
+    int naked = dut_next;
+    longint sent_decision;
+    string label = $sformatf("nak phase %0d", offset);
+
+    corrupt_code = naked;
+    tx_from[0] = 0;
+    tx_waiting[0] = 1;
+    wait_code(naked, last_decision, 200, sent_decision);
+    if (!partner.nak_request || partner.expected != naked) begin
+      fail($sformatf("%s: partner has no nak of %0d", label, naked));
+    end
+    start = decision_from(cycle + 8) + offset;
+    partner_shot(start);
+    if (shot_flit[1:0] != 2'(NOP) || shot_flit[3:2] != 2'(NAK) || int'(shot_flit[15:6]) != naked) begin
+      fail($sformatf("%s: partner flit header %04h, expected a NOP with NAK %0d", label, shot_flit[15:0], naked));
+    end
+    wait_code(REPLAYED + naked, sent_decision, 200, replay_decision);
+    show_slots(label, sent_decision, replay_decision);
+    quiesce();
+  endtask
+
+  // the silent partner takes a window of io flits, which the replay timer resends. An io flit of the partner is
+  // taken during the replay, so the design owes an ACK and the first new flit after the replay carries an implicit
+  // number. The first replayed flit is corrupted on the wire, and the partner's NAK of the new flit is taken offset
+  // cycles after the cycle in which that flit takes its number.
+  task automatic nak_number_trial(input int offset);
+    int first = dut_next;
+    int fresh = (dut_next + NAK_WINDOW) & 1023;
+    int seq_errors = partner.seq_errors;
+    longint first_decision;
+    longint replay_decision;
+    longint fresh_decision;
+    longint nak_cycle;
+    longint answer = -1;
+    string label = $sformatf("nak on number, offset %0d", offset);
+
+    tx_from[0] = 0;
+    tx_waiting[0] = NAK_WINDOW;
+    wait_code(first, last_decision, 200, first_decision);
+    replay_decision = decision_from(first_decision + 2 + TIMER_LIMIT);
+    fresh_decision = replay_decision + 4 * NAK_WINDOW;
+    nak_cycle = fresh_decision + 1 + offset;
+    for (int count = 0; tx_waiting[0] != 0 || tx_beat[0] >= 0; count++) begin
+      if (count == 200) begin
+        fail($sformatf("%s: io window not taken", label));
+        break;
+      end
+      @(posedge lclk);
+    end
+
+    // two io flits wait at the ingress through the replay
+    tx_from[0] = replay_decision;
+    tx_waiting[0] = 2;
+    corrupt_code = REPLAYED + first;
+
+    partner_want = IO;
+    partner_shot(replay_decision + 4 - nak_lag);
+    partner_want = NOP;
+    if (shot_flit[1:0] != 2'(IO)) begin
+      fail($sformatf("%s: partner flit header %04h, expected an io flit", label, shot_flit[15:0]));
+    end
+    partner_shot(nak_cycle - nak_lag);
+    if (shot_flit[1:0] != 2'(NOP) || shot_flit[3:2] != 2'(NAK) || int'(shot_flit[15:6]) != fresh) begin
+      fail($sformatf("%s: partner flit header %04h, expected a NOP with NAK %0d", label, shot_flit[15:0], fresh));
+    end
+
+    wait_slot(fresh_decision + 16);
+    show_slots(label, first_decision, fresh_decision + 16);
+    for (int index = 0; index < NAK_WINDOW; index++) begin
+      expect_slot(label, replay_decision + 4 * index, REPLAYED + ((first + index) & 1023));
+    end
+    expect_slot(label, fresh_decision, fresh);
+
+    // a NAK taken up to the decision cycle leaves nothing to resend and the new flit carries its number
+    if (nak_cycle <= fresh_decision) begin
+      if (slot_header[fresh_decision][3:2] != 2'(SEQ)) begin
+        fail($sformatf("%s: flit %0d has header %04h, expected SEQ", label, fresh, slot_header[fresh_decision]));
+      end
+      expect_slot(label, fresh_decision + 4, (fresh + 1) & 1023);
+    end else begin
+      if (slot_header[fresh_decision][3:2] != 2'(ACK)) begin
+        fail($sformatf("%s: flit %0d has header %04h, expected ACK", label, fresh, slot_header[fresh_decision]));
+      end
+      for (longint decision = fresh_decision + 4; decision <= fresh_decision + 16; decision += 4) begin
+        if (slot_code[decision] != SLOT_NOP) begin
+          answer = decision;
+          break;
+        end
+      end
+      if (answer < 0) begin
+        fail($sformatf("%s: only NOPs after the nak", label));
+      end else if (slot_code[answer] != REPLAYED + fresh) begin
+        fail($sformatf("%s: slot decided in cycle %0d carries %s, expected replay %0d", label, answer,
+                       slot_text(slot_code[answer]), fresh));
+      end else begin
+        // the replay waits one slot for the replay-buffer write of the new flit
+        expect_slot(label, fresh_decision + 4, SLOT_NOP);
+        expect_slot(label, fresh_decision + 8, REPLAYED + fresh);
+        expect_slot(label, fresh_decision + 12, (fresh + 1) & 1023);
+      end
+    end
+
+    quiesce();
+    if (partner.seq_errors != seq_errors) begin
+      fail($sformatf("%s: partner counted %0d sequence errors, expected 0", label, partner.seq_errors - seq_errors));
+    end
+  endtask
+
+  task automatic run_nak_on_number();
+    int offsets [5] = '{0, -1, 1, 2, 3};
+    int replays = 0;
+    longint start;
+    longint replay_decision;
+    longint low = -1000000;
+    longint high = 1000000;
+    bring_up();
+
+    for (int offset = 0; offset < 4; offset++) begin
+      nak_lag_trial(offset, start, replay_decision);
+      if (errors != 0) begin
+        return;
+      end
+      if (replay_decision - 4 - start > low) begin
+        low = replay_decision - 4 - start;
+      end
+      if (replay_decision - 1 - start < high) begin
+        high = replay_decision - 1 - start;
+      end
+    end
+    $display("INFO nak lag from the partner flit to the cycle in which the design takes it: %0d to %0d cycles", low,
+             high);
+    if (low != high || low < 4 || low > 40) begin
+      fail($sformatf("the four phases give a nak lag of %0d to %0d cycles, not one value", low, high));
+      return;
+    end
+    nak_lag = int'(low);
+
+    // the corner first
+    foreach (offsets[index]) begin
+      nak_number_trial(offsets[index]);
+      if (errors != 0) begin
+        return;
+      end
+      replays += offsets[index] >= 0 ? 2 : 1;
+    end
+    check_partner();
+    check_status("at the end", VLSM_ACTIVE, VLSM_ACTIVE, 1'b0);
+    check_counters(4 + replays);
+  endtask
+
+  // the partner streams io flits up to the wrap of its numbering, and the last of them wait in the elastic buffer
+  // behind the stalled io port when phy_link_up drops for length cycles. The partner starts again from 0 at the
+  // next link-up, and what the design delivers from then on must be tagged with the new link-up.
+  task automatic link_down_trial(input int length);
+    string label = $sformatf("short link-down, %0d cycles", length);
+    rx_label = label;
+
+    partner_want = IO;
+    partner_auto = 1'b1;
+    for (int count = 0; partner.next_seq != 1024 - STALLED + 1; count++) begin
+      if (count == 6000) begin
+        fail($sformatf("%s: partner did not reach sequence number %0d", label, 1024 - STALLED + 1));
+        return;
+      end
+      @(posedge lclk);
+    end
+    partner_auto = 1'b0;
+    wait_cycles(40);
+
+    // stalled flits, the last with SEQ 0
+    @(negedge lclk);
+    rx_ready[0] = 1'b0;
+    partner_auto = 1'b1;
+    for (int count = 0; partner.next_seq != 1; count++) begin
+      if (count == 200) begin
+        fail($sformatf("%s: partner did not wrap", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    partner_auto = 1'b0;
+    partner_want = NOP;
+    if (partner_flit[3:2] != 2'(SEQ) || partner_flit[15:6] != 10'd0) begin
+      fail($sformatf("%s: last partner flit has header %04h, expected SEQ 0", label, partner_flit[15:0]));
+    end
+    wait_cycles(16);
+    $display("INFO %s: %0d of %0d io flits of link-up %0d delivered when the link drops", label, rx_taken[0],
+             rx_expect[0].size(), link_epoch);
+
+    @(negedge lclk);
+    phy_link_up = 1'b0;
+    rx_ready[0] = 1'b1;
+    repeat (length) @(negedge lclk);
+    link_rise();
+
+    for (int count = 0; !monitor_up; count++) begin
+      if (count == 400) begin
+        fail($sformatf("%s: no flit after phy_link_up", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    partner_auto = 1'b1;
+    for (int count = 0; !(partner.state[0] == VLSM_ACTIVE && partner.state[1] == VLSM_ACTIVE); count++) begin
+      if (count == 600) begin
+        fail($sformatf("%s: partner vLSMs did not reach Active", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    quiesce();
+
+    // fresh payload
+    partner_want = IO;
+    partner_auto = 1'b1;
+    for (int count = 0; rx_expect[0].size() < 8; count++) begin
+      if (count == 400) begin
+        fail($sformatf("%s: partner sent no io flits", label));
+        break;
+      end
+      @(posedge lclk);
+    end
+    partner_want = NOP;
+    quiesce();
+    if (rx_taken[0] != rx_expect[0].size()) begin
+      fail($sformatf("%s: %0d of %0d io flits of link-up %0d delivered", label, rx_taken[0], rx_expect[0].size(),
+                     link_epoch));
+    end
+    check_partner();
+    check_status(label, VLSM_ACTIVE, VLSM_ACTIVE, 1'b0);
+    check_counters(0);
+  endtask
+
+  task automatic run_short_link_down();
+    int lengths [3] = '{20, 5, 40};
+    bring_up();
+    foreach (lengths[index]) begin
+      link_down_trial(lengths[index]);
+      if (errors != 0) begin
+        return;
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     fork
@@ -865,6 +1314,9 @@ module cxl_edge_tb;
     case (test_name)
       "timer_decision": run_timer_decision();
       "status_replay_end": run_status_replay_end();
+      "status_request_held": run_status_request_held();
+      "nak_on_number": run_nak_on_number();
+      "short_link_down": run_short_link_down();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO run %s: %0d cycles, %0d new flits, %0d lost on the wire, partner %0d sequence errors",
