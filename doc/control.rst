@@ -48,8 +48,10 @@ to the arbiter as ``io_active`` or ``cm_active``.
      - Pulse for the ALMP error counter
 
 A received ALMP is handled in the cycle it arrives, in the order the flits were
-accepted, so it is judged against the state that the earlier messages left. The
-one exception is a status held over a replay, described below.
+accepted, so it is judged against the state that the earlier messages left. A
+status held over a replay (below) counts as applied. While ``status_held`` is
+set, a request is judged against ``pending_state`` as the state, with no target
+pending.
 
 .. list-table:: Received ALMPs
    :header-rows: 1
@@ -102,10 +104,11 @@ in the cycle of the NAK or timer expiry and leads ``replay_active`` by one
 cycle. In the first cycle with both low, ``current_state`` takes
 ``pending_state``, the pending target and its request are cleared and
 ``status_held`` falls. Until then ``current_state``, ``active`` and STATUS keep
-the old state, and every request that arrives in that window, the cycle of the
-move included, is judged against the old state. A request for the old state is
-then answered without a move, and any other request that is not legal from the
-old state counts as an ALMP error. A move on a sent status needs an ALMP grant,
+the old state. A request that arrives in that window, the cycle of the move
+included, is judged against the held target. A request for a legal transition
+from it is answered, and the vLSM moves when that status has been sent after
+the replay. A request for the held target is answered without a move, and any
+other request counts as an ALMP error. A move on a sent status needs an ALMP grant,
 and the arbiter grants no ALMP while a replay is requested or in progress. The
 state of a vLSM therefore changes only outside replays, apart from link-down.
 
@@ -351,6 +354,13 @@ Verification
        each domain's own reset alone. No ready, valid or sof output, ``phy_tx_valid``, ``apb_pready``,
        ``apb_pslverr`` or ``scan_out`` may be unknown once the reset has acted. ``--drop`` leaves one reset out of
        the first run and must fail for ``lrst_n`` and ``presetn``.
+   * - ``scripts/sim_snapshot_hold.sh``
+     - The patched bench and RTL of ``build/eco/src`` in Verilator, with ``tests/snapshot/snapshot_hold.sv`` bound
+       to the bench, in the ``apb``, ``workload``, ``reset_l`` and ``reset_p`` runs. Each load of ``status_copy``
+       is a rising edge of ``pclk_status`` with ``pclk_reset_n`` high, and it must find ``snapshot`` unchanged
+       from two ``pclk`` cycles before it to two ``lclk`` cycles after it. A load whose hold meets test mode,
+       ``scan_en`` or the ``lclk`` reset is skipped, and a run that checks no load fails. ``--mutant`` inverts the test enable
+       of ``u_status_gate`` in a copy of ``apb_regs.v``, so the gate stays open, and must fail.
    * - ``scripts/sim_occ.sh --netlist FILE``
      - The same sequence and checks on a whole netlist in Icarus, with zero delay and the kit's cell models. The
        clocks are watched at both controller outputs and at one ungated register clock pin behind each tree.

@@ -190,13 +190,18 @@ goes down in the middle of a flit, that flit is never completed, and the next
 beat delivered is beat 0 of a new flit (``sof`` high). The link layer must then
 discard the incomplete flit.
 
+The elastic buffer is read at the line rate, so what a stall of a receive link
+layer leaves in it drains only during the PHY's idle beats (4 in 1024 cycles),
+and a second stall overflows it sooner.
+
 PHY
 ~~~
 
 ``phy_tx_valid`` is high for every beat of every flit, NOP flits included, and
 low during an empty slot and while the link is down. Flits are sent back to
-back in 4-cycle slots. ``phy_tx_hold`` is sampled in the last cycle of each
-slot. The PHY raises it at most once in 256 slots.
+back in 4-cycle slots. ``phy_tx_hold`` is sampled in the cycle in which beat 0
+of a slot is, or would be, on ``phy_tx_data``, and empties the slot that
+follows. The PHY raises it at most once in 256 slots.
 
 ``phy_rx_valid`` marks each beat written to the elastic buffer, and
 ``phy_rx_sof`` marks beat 0 of a flit. The PHY removes skip ordered sets so that
@@ -208,7 +213,10 @@ Registers
 Registers are 32 bits wide at word addresses. A read of an unmapped address
 returns 0 with ``apb_pslverr`` high. A write to an unmapped or read-only
 address is ignored and answered with ``apb_pslverr`` high. ``apb_pready`` is high
-in every access phase, so every transfer takes two ``pclk`` cycles.
+in every access phase, so every transfer takes two ``pclk`` cycles. The
+exception is an access phase that starts while the ``presetn`` synchronizer
+releases, which waits two or three cycles with ``apb_pready`` low and is
+answered with the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +244,7 @@ in every access phase, so every transfer takes two ``pclk`` cycles.
      - 2:0 ``io_target``, 6:4 ``cm_target``
      - RW
      - 1, 1
-     - Target states (0 Reset, 1 Active, 2 L1, 3 L2, 4 Disabled)
+     - Target states (0 Reset, 1 Active, 2 L1, 3 L2, 4 Disabled). Both ends of a link must be given the same target for a channel, because with different targets each end keeps asking for its own
    * - 0x00C
      - ``STATUS``
      - 2:0 ``io_state``, 6:4 ``cm_state``, 8 ``link_up``, 9 ``replay_active``, 10 ``flit_mode_active``
@@ -306,7 +314,9 @@ Requests that meet
    * - A NAK that starts a replay, or a replay-timer expiry, in a decision cycle
      - The slot carries a NOP, and the replay starts at the next flit boundary
    * - A status ALMP for the pending target received during a replay
-     - The vLSM moves when the replay has ended, and a request received before then is judged against the old state
+     - The vLSM moves when the replay has ended. A request received after the status is judged against the held target with nothing pending
+   * - An ALMP that waited for a replay
+     - It takes part in decisions from the second cycle in which no replay is requested or in progress
    * - ``phy_tx_hold`` in a decision cycle with a replay, ALMP or payload waiting
      - The slot is empty, everything waits for the next decision
    * - A nak request and a due ACK in one header

@@ -45,11 +45,11 @@ Signals between the receive units
      - ``rx_flit_check``
      - ``elastic_buffer``
      - Load the read register from the SRAM output
-   * - ``read_data``, ``read_loss``
-     - 512, 1
+   * - ``read_data``, ``read_loss``, ``read_stale``
+     - 512, 1, 1
      - ``elastic_buffer``
      - ``rx_flit_check``
-     - Read register and the loss flag of its flit
+     - Read register, the loss flag of its flit, and a beat written before the last link-down
    * - ``beat_load``
      - 1
      - ``rx_flit_check``
@@ -193,6 +193,15 @@ written before the half-flit pointer that covers it is published and is not
 written again until the reader has left the slot, so the ``lclk`` register
 ``sram_loss`` can read it through a plain multiplexer. ``read_loss`` follows the
 read register.
+
+The buffer is emptied only by a reset, so beats written before a link-down can
+still be in it when the link comes up again. While ``link_up`` is low the read
+side copies the synchronized write pointer into ``stale_half_gray`` and sets
+``stale_pending``. Every beat read while ``link_up`` is low, or while
+``stale_pending`` is set and the read pointer has not reached
+``stale_half_gray``, is marked stale (``sram_stale``, then ``read_stale`` with
+the read register). ``stale_pending`` falls when the pointers meet. A link-down
+too short for the synchronizer to see is not a link-down at the flit layer.
 
 While ``rxclk_l_reset_n`` alone is low, ``loss_pending`` is cleared and the
 beats that arrive are dropped without setting it. An ``lclk`` reset is a link
@@ -366,8 +375,9 @@ Rules
 
 The header registers (type, command, number, ALMP bytes 2 to 4, loss flag and
 a ``header_live`` bit) are loaded as beat 0 enters the check register.
-``header_live`` records ``link_up`` and falls if the link goes down before the
-flit is finished. The receive rules are decided while beat 0 is in the check
+``header_live`` records ``link_up`` with ``read_stale`` low and falls if the
+link goes down before the flit is finished, so a flit written before a
+link-down is never checked as a flit of the next link-up. The receive rules are decided while beat 0 is in the check
 register, into ``rule_accept``, ``rule_gap``, ``rule_duplicate``,
 ``rule_first_new`` and ``rule_payload``. The previous flit had its verdict before beat 0 entered the
 check register, so the decision sees its effect. Rule 1 enters as

@@ -211,7 +211,11 @@ synchronized ``phy_link_up`` is high, the ``lclk`` logic is out of reset and the
 register fields have been transferred to ``lclk`` since the last ``lclk``
 reset. While the link is down, ``phy_tx_valid`` is low, the transmit sequence
 number, the acknowledge pointer and the replay buffer are cleared, the receive
-check discards everything, and both vLSMs are in Reset. At each link-up both
+check discards everything, and both vLSMs are in Reset. Flits received before a
+link-down never reach a link layer or a vLSM after the next link-up, however
+short the link-down. The elastic buffer keeps them, so its read side notes the
+write pointer while the link is down, and the receive check discards every
+beat written before the last pointer noted. At each link-up both
 ends start with sequence number 0, expect sequence number 0, and have
 ``last_good`` at 1023. The receive check starts each link-up with
 ``discarding`` set, because the two ends see link-up at different times and the
@@ -270,7 +274,9 @@ Acknowledgement and replay
 
 The transmitter keeps ``ack_ptr`` (the oldest unacknowledged number) and
 ``next_seq``. A number *n* is outstanding when ``(n - ack_ptr) mod 1024`` is less
-than ``(next_seq - ack_ptr) mod 1024``.
+than ``(next_seq - ack_ptr) mod 1024``. For a NAK, the flit that takes its
+number in the cycle in which the NAK is accepted is outstanding too, because its
+header was chosen before the NAK could set ``send_explicit``.
 
 - ACK *n* from the partner, with *n* outstanding, sets ``ack_ptr`` to *n* + 1.
   Any other ACK is stale and is ignored.
@@ -288,7 +294,9 @@ than ``(next_seq - ack_ptr) mod 1024``.
   reaches 1024 a replay from ``ack_ptr`` is requested.
 - A NAK of ``next_seq`` moves ``ack_ptr`` and sets ``send_explicit`` but has
   nothing to resend, so it starts no replay and ends one in progress. A
-  requested replay that finds every flit acknowledged is dropped. Each restart
+  requested replay that finds every flit acknowledged is dropped at the end of
+  the cycle in which nothing is left outstanding, and a decision in that cycle
+  carries a NOP. Each restart
   by a NAK counts as a new replay in ``REPLAYS``. ACKs received during a replay
   do not shorten it.
 - A replayed header keeps the stored flit type and reserved bits. The number of
@@ -324,9 +332,11 @@ no nak, no counter and no command report.
 
 An accepted flit sets ``last_good`` to its number and advances ``expected``.
 io and cache/mem flits go to their link layer, and ALMP flits to ``almp_ctrl``.
-Flits are delivered in sequence order and never twice. Because the order is
-kept across both channels, a flit held at one link-layer receive port with
-ready low also stalls the other port.
+Flits are delivered in sequence order on each port and never twice. A flit held
+at one port stalls the other port, and the ALMPs behind it, only once the next
+beat is for the held port and that port's two-beat slice is full. A flit that the
+PHY cuts off at a link-down is never delivered. The beats up to the next flit
+boundary are dropped, and the next admitted flit carries the loss flag.
 
 In latency-optimized mode the first half of a flit is released to its link
 layer as soon as the first-half CRC passes and the flit is accepted by the rules
@@ -341,7 +351,8 @@ reported only when both CRCs pass. A standard flit is held until its CRC
 passes.
 
 Every ``rxclk`` reset sets the loss flag, the one at power-on included, so the
-first flit after power-on is naked and ``DROPS`` reads 1. An ``lclk`` reset
+first flit after power-on is naked and ``DROPS`` reads 1 when ``rxrst_n`` is
+released no later than ``lrst_n``. An ``lclk`` reset
 alone clears the flag, because the link restarts from sequence number 0
 anyway. Loss flags and ``DROPS`` count only flits checked while the link is up.
 When the link goes down, beats already in the egress slices are still
@@ -497,25 +508,28 @@ target. Its register target is the state that software asks for.
   overtaken by the partner's status.
 - When requests for two different states cross, the one with the larger State
   field wins at both ends. A received request larger than the pending target
-  cancels the target and is answered. A received request smaller than the
-  pending target is ignored at once, neither answered nor counted, and the
-  target stays pending.
+  cancels the target and is answered. A received request for a legal
+  transition that is smaller than the pending target is ignored at once,
+  neither answered nor counted, and the target stays pending. A request for
+  the current state is answered even while a target is pending.
 - Any other ALMP (a request for an illegal transition, or a status that matches
   no pending target) is counted as an ALMP error and is otherwise ignored.
 - No request or status is queued while a replay is requested or in progress. A
-  received request is judged against the state when it arrives, and its status
-  waits until the replay ends. A request that arrives while a status is still
+  received request is judged against the state that the ALMPs accepted before
+  it leave, a held status counting as applied, and its status waits until the
+  replay ends. A request that arrives while a status is still
   waiting counts as an ALMP error.
 - A status ALMP for the pending target that arrives while a replay is requested
   or in progress, the cycle of the NAK or timer expiry included, is held and
   counts no ALMP error. The vLSM moves to the target at the end of the first
-  cycle in which no replay is requested or in progress. Until then it keeps its
-  old state, and a request that arrives before the move, in that cycle
-  included, is judged against the old state. A vLSM therefore changes state
+  cycle in which no replay is requested or in progress, and its state reads the
+  old state until then. A request that arrives after the held status is judged
+  against the held target with nothing pending. A vLSM therefore changes state
   only while no replay is requested or in progress, apart from link-down.
-- ``almp_ctrl`` sends waiting messages in the order io request, io status,
-  cache/mem request, cache/mem status, so a request always goes ahead of the
-  status of its own channel. A malformed ALMP (kind other than 1 or 2, channel
+- ``almp_ctrl`` holds one message. When it is empty it takes the first
+  waiting message in the order io request, io status, cache/mem request,
+  cache/mem status, so a request always goes ahead of the status of its own
+  channel. A malformed ALMP (kind other than 1 or 2, channel
   other than 0 or 1, state above 4) counts as an ALMP error.
 
 At link-up both vLSMs are in Reset with no pending target, and the register

@@ -320,7 +320,10 @@ Decisions beyond the specification
   A NAK received in the cycle that ``send_explicit`` is used leaves it set.
 - A NAK of ``next_seq`` moves ``ack_ptr`` and sets ``send_explicit`` but
   requests no replay, because nothing is left to resend, and it ends a replay in
-  progress. A requested replay that finds every flit acknowledged is dropped
+  progress. In the cycle in which a new flit takes its number (``seq_assign``),
+  the NAK is compared with ``next_seq`` + 1, so a NAK of that flit requests a
+  replay from it. Its header was chosen in that cycle without the
+  ``send_explicit`` that the NAK sets. A requested replay that finds every flit acknowledged is dropped
   without ``replay_started``.
 - A NAK during a replay restarts it at the next decision, counted as a new
   replay. ACKs during a replay move ``ack_ptr`` but do not shorten the replay.
