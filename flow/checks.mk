@@ -22,7 +22,8 @@ check-slvt-fail:
 	! $(CHECK_VARIANT) CHECK_DB=build/checks/all_slvt.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/all_slvt.log 2>&1
 	grep "SLVT share is" build/checks/all_slvt.log
 
-# a copy with one lclk register behind six delay cells must fail on its skew
+# a copy with one lclk register behind six delay cells must fail on its skew,
+# and so must a copy with one replay SRAM clock pin behind them
 check-clock-tree-fail:
 	mkdir -p build/checks
 	CHECK_SOURCE_DB=$(CLOCK_TREE_DB) CHECK_DB=build/checks/late_leaf.odb openroad -no_init -exit tests/checks/late_leaf.tcl \
@@ -30,3 +31,8 @@ check-clock-tree-fail:
 	! CLOCK_CHECK_DB=build/checks/late_leaf.odb CLOCK_CHECK_MODES=func FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit \
 		scripts/check_clock_tree.tcl > build/checks/late_leaf.log 2>&1
 	grep "FAIL func SS lclk: insertion" build/checks/late_leaf.log
+	CHECK_SOURCE_DB=$(CLOCK_TREE_DB) CHECK_DB=build/checks/late_sram.odb openroad -no_init -exit tests/checks/late_sram.tcl \
+		> build/checks/late_sram_write.log 2>&1
+	! CLOCK_CHECK_DB=build/checks/late_sram.odb CLOCK_CHECK_MODES=func FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit \
+		scripts/check_clock_tree.tcl > build/checks/late_sram.log 2>&1
+	grep "FAIL func SS lclk: insertion" build/checks/late_sram.log

@@ -48,6 +48,9 @@ FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 FLOW_GDS  = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 ROUTE_ENV = $(FLOW_ENV) FLOW_LAYER_ADJUSTMENTS="$(FLOW_LAYER_ADJUSTMENTS)" $(CTS_ENV)
+ifdef FLOW_SRAM_CLOCKS
+ROUTE_ENV += FLOW_SRAM_CLOCKS=$(FLOW_SRAM_CLOCKS)
+endif
 
 # lclk tree: gate clones and leaf buffers for groups of at most 24 registers
 # within the leaf span, then levels of limit and buffer from the taps up to
@@ -136,10 +139,12 @@ $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/cts.key
 
 $(FLOW_DIR)/balance.key: $(FLOW_DIR)/4_1_tree.odb flow-force
 	$(call flow_key,$(FLOW_DIR)/4_1_tree.odb flow/cts_balance.tcl flow/clock_tree.tcl \
-		flow/checks.tcl flow/libraries.tcl constraints/*.sdc,$(ROUTE_ENV))
+		flow/checks.tcl flow/libraries.tcl constraints/*.sdc $(if $(FLOW_SRAM_CLOCKS),flow/sram_clocks.tcl),$(ROUTE_ENV))
 
+# a derivative may hang the SRAM clock pins again on the padded tree
 $(FLOW_DIR)/4_2_balance.odb: $(FLOW_DIR)/balance.key
 	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/4_2_balance.log flow/cts_balance.tcl
+	$(if $(FLOW_SRAM_CLOCKS),$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/4_2_sram_clocks.log flow/sram_clocks.tcl)
 
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/4_2_balance.odb flow-force
 	$(call flow_key,$(FLOW_DIR)/4_2_balance.odb flow/cts_repair.tcl flow/clock_tree.tcl flow/stage_report.tcl \

@@ -13,6 +13,9 @@ FLOW_BAND_GAP    = 4.32
 # placement
 FLOW_PLACE_DENSITY = 0.65
 
+# SRAM clock pins hung again on the padded tree (flow/sram_clocks.tcl)
+FLOW_SRAM_CLOCKS = 1
+
 # spare groups, one every 29 x 18 um
 FLOW_SPARE_PITCH = 29 18
 FLOW_SPARE_CELLS = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \

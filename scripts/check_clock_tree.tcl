@@ -3,6 +3,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 set skew_limit 80.0
 set insertion_limit 350.0
+set sram_lead 40.0
 set fanout_limit 64
 set corners {slow SS fast FF}
 set trees {lclk u_occ_lclk rxclk u_occ_rxclk}
@@ -214,6 +215,15 @@ foreach {clock controller} $trees {
     set register_times [arrivals $source $registers]
     set macro_times [arrivals $source $macros]
 
+    # planned SRAM lead, 40 ps at SS, scaled by the register mean at FF
+    set means {}
+    foreach {corner tag} $corners {
+        if {[dict exists $register_times $corner]} {
+            set times [dict values [dict get $register_times $corner]]
+            dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+
     foreach {corner tag} $corners {
         if {![dict exists $register_times $corner]} {
             puts "FAIL $mode $tag $clock: $source reaches none of [llength $registers] registers"
@@ -222,31 +232,43 @@ foreach {clock controller} $trees {
         }
         set times [dict values [dict get $register_times $corner]]
         set missing [expr {[llength $registers] - [llength $times]}]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set skew [expr {$high - $low}]
-        set verdict [expr {$skew <= $skew_limit && $high <= $insertion_limit && $missing == 0 ? "PASS" : "FAIL"}]
+        set mean [dict get $means $corner]
+        set lead [expr {[dict exists $means slow] ? $sram_lead * $mean / [dict get $means slow] : $sram_lead}]
+
+        # SRAM pins count for insertion as they are, and for skew at their planned lead
+        set arrivals $times
+        set aligned $times
+        set unreached 0
+        set sram_lines {}
+        foreach name $macros {
+            if {![dict exists $macro_times $corner $name]} {
+                lappend sram_lines "FAIL $mode $tag $clock: SRAM $name not reached by $source"
+                incr unreached
+                continue
+            }
+            set time [dict get $macro_times $corner $name]
+            lappend arrivals $time
+            lappend aligned [expr {$time + $lead}]
+            lappend sram_lines [format "sram %s %s %s: %s at %.1f ps, %+.1f ps from the register mean, %+.1f ps from its planned lead of %.1f ps" \
+                $mode $tag $clock $name $time [expr {$time - $mean}] [expr {$time + $lead - $mean}] $lead]
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set skew [expr {[tcl::mathfunc::max {*}$aligned] - [tcl::mathfunc::min {*}$aligned]}]
+        set verdict [expr {$skew <= $skew_limit && $high <= $insertion_limit && $missing == 0 && $unreached == 0 ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr failures
         }
-        set line [format "%s %s %s %s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, %d registers from %s" \
-            $verdict $mode $tag $clock $low $high $mean $skew [llength $times] $source]
+        set line [format "%s %s %s %s: insertion %.1f to %.1f ps, register mean %.1f ps, skew %.1f ps, %d registers and %d SRAM pins from %s" \
+            $verdict $mode $tag $clock $low $high $mean $skew [llength $times] [expr {[llength $macros] - $unreached}] $source]
         if {$missing} {
             append line ", $missing registers not reached"
         }
         puts $line
-
-        # SRAM pins against the register mean
-        foreach name $macros {
-            if {![dict exists $macro_times $corner $name]} {
-                puts "FAIL $mode $tag $clock: SRAM $name not reached by $source"
-                incr failures
-                continue
-            }
-            set time [dict get $macro_times $corner $name]
-            puts [format "sram %s %s %s: %s at %.1f ps, %+.1f ps from the register mean" \
-                $mode $tag $clock $name $time [expr {$time - $mean}]]
+        puts [format "registers %s %s %s: %.1f to %.1f ps" $mode $tag $clock \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        foreach sram_line $sram_lines {
+            puts $sram_line
         }
     }
 }
