@@ -586,7 +586,8 @@ zero-delay simulation cannot show such a read, and the sign-off's bench sees
 only ports, so no bench run fails. ``make sim-snapshot-hold`` checks the hold
 inside the design instead (control document, section Verification) and fails
 on this mutant, so the own checks kill it while the sign-off still counts it
-as surviving.
+as surviving. A copy of the check with the test enable of ``u_snapshot_gate``
+inverted instead, run by hand, fails as well.
 
 Figures
 -------
