@@ -623,7 +623,8 @@ have only a typical view, which serves both corners under a 10% derate.
 Narrow derivative
 -----------------
 
-``cxl_arbmux_narrow`` is release 1.1's RTL on an outline for a processor that
+``cxl_arbmux_narrow`` is release 1.1's RTL, with the repairs of
+``eco/rtl21.patch``, on an outline for a processor that
 carries twelve ports side by side, so the die width is the figure that counts.
 The flow is the one above, run with ``FLOW_DERIVATIVE=narrow``, which takes
 ``flow/narrow.mk`` on top of the release settings and keeps every stage in
@@ -768,6 +769,27 @@ HPWL rose by 16% and the global route did not converge (run ``narrow20_1``).
 At 0.65 the largest move is 14.5 um, HPWL rises by 9%, and the global route
 after the trees ends without overflow, with 34.4% of the tracks used (run
 ``narrow20_2``).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+On this outline the elastic-buffer SRAMs lie up to 134 um from every early
+net of the lclk and rxclk trees, so the balance stage, which takes a net more
+than 60 um away only when none is nearer, left the far rxclk write clocks at
+up to 384 ps and two lclk read clocks 55 ps after their plan (run
+``cts21_1``). ``flow/sram_clocks.tcl`` therefore runs after the balance
+stage. Each rxclk pin, and each lclk pin more than 25 ps late, moves to the
+net of its tree, the rxclk pad nets included, whose loads with the stage
+behind the buffer put the pin closest to its plan, 40 ps ahead of the mean
+register arrival at SS. The pad chain at the rxclk root serves the far write
+clocks as a delay line. The stage of a ``BUFx4`` with its wire and SRAM pin
+is taken as the larger of 45 ps plus 0.82 ps per um and 40 ps plus 1 ps per
+um, which fits the stages measured from 28 to 133 um within 14 ps (run
+``cts21_3``). The buffers on the pad nets slow the chain by about 25 ps, so
+the last pad is taken off while the rxclk mean of ``scan_clk`` at SS runs more
+than 15 ps past the lclk tree's. On the placed trees this puts every SRAM
+pin within the skew limit at its planned lead, lclk 58.2 ps and rxclk
+40.3 ps (run ``cts21_4``).
 
 Spare cells
 ~~~~~~~~~~~

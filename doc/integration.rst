@@ -103,13 +103,15 @@ the block.
      - 157.7, 162.4, 164.8 ps
 
 The eight registers of each clock controller sit at the pin, and the SRAMs'
-clock pins are on buffers of their own at the planned offset (Floorplan and
-clocking); both are left out of the table. The Liberty models carry the
-insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
-clock pin, over every clock sink: their minimum of ``lclk`` and ``rxclk``
-(20.4 and 20.7 ps at SS) is that of the controllers' own registers, and
-their ``lclk`` maximum (323.0 ps at SS) is the read clock of an elastic-buffer
-SRAM. With the 5% derate of sign-off the register arrivals of ``lclk`` read
+clock pins are on buffers of their own, planned 40 ps ahead of the register
+mean at SS (floorplan document, section Clocks). Both are left out of the
+table. The Liberty models carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin, over every clock sink: their
+minimum of ``lclk`` and ``rxclk`` (20.4 and 20.7 ps at SS) is that of the
+controllers' own registers. Their ``lclk`` maximum (323.0 ps at SS) is the
+read clock of an elastic-buffer SRAM, 43 ps after the register mean of
+279.7 ps and later than every register, so in release 1.0 that pin misses
+its plan by 83 ps. With the 5% derate of sign-off the register arrivals of ``lclk`` read
 259.9 to 313.9 ps at SS (``make check-clock-tree`` under ``make signoff``,
 ``signoff_2``).
 
