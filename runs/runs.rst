@@ -417,3 +417,51 @@ routing.
      -
      -
      -
+   * - :doc:`bench21_1`
+     - repaired RTL: patched bench 18 of 18, edge bench 5 of 5 (3 new cases fail on release 2.0's RTL), mutants 29 of 30, snapshot-hold check passes and fails on both gate mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`trial21_1`
+     - first layout of the repaired RTL, stopped in detailed routing
+     - -2.0 ps (global route)
+     - -16.0 ps
+     - -0.2 ps
+     - 0
+     -
+     -
+   * - :doc:`cts21_1`
+     - clock-tree check with SRAM pins on ``trial21_1``'s trees: 6 of 12 in func (rxclk write clocks at up to 384 ps); a measured hookup did not converge
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`cts21_2`
+     - SRAM hookup with BUFx12f and rxclk pins after the pads: rxclk passes in func, shift rxclk registers at 386 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`cts21_3`
+     - SRAM hookup with a quadratic stage model: far pins early, 6 of 12
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`cts21_4`
+     - ``flow/sram_clocks.tcl`` after the balance stage: 12 of 12, lclk skew 58.2 ps and rxclk 40.3 ps at SS (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
