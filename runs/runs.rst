@@ -465,3 +465,11 @@ routing.
      -
      -
      -
+   * - :doc:`narrow21_1`
+     - release run of release 2.1 from a clean checkout, stopped in the flow's ECO stage after detailed routing; no sign-off
+     - -81.6 ps (routed, before the ECO)
+     - -3050.2 ps
+     - -26.4 ps
+     - 0
+     - 0 markers
+     - 65,121 cells, utilization 69.7%

@@ -16,8 +16,10 @@ run `signoff_4`), drawn by `make flow-picture-routed` with the picture script
 of commit eb0e82d. Clock cells are red, the hand-built lclk taps and leaf
 buffers and the clock-port buffers among them.
 
-**Status: release 1.0 is signed off; releases 1.1 and 2.0 are built and
-checked but not signed off.** For
+**Status: release 1.0 is signed off. Release 1.1 is open on one tool item.
+Release 2.0 is signed off but carries three functional faults, which release
+2.1 repairs. Release 2.1 passes its function checks on the RTL, and its
+layout and sign-off are open.** For
 release 1.0, one `make signoff` on commit 8a712dd (run
 `signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
 capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
@@ -35,9 +37,11 @@ them, and the one open item is the equivalence check's, whose proof leaves
 `signoff/pending` with a reason starting `tool:`, and an own check stands in
 for it. `signoff/pending` holds no row of release 1.0. The RTL of release
 1.0 is frozen as of commit 0fdf3a9. Release 2.0, the narrow derivative
-`cxl_arbmux_narrow`, was built from a clean checkout and gives SIGNOFF PASS
-with every own check passing (run `narrow20_3`, commit ce1de9f), and
-`signoff/pending` holds no row of it.
+`cxl_arbmux_narrow` at commit ce1de9f, gave SIGNOFF PASS in run `narrow20_3`,
+which was made in two steps, and its RTL has the three faults that release
+2.1 repairs (section Release 2.1). Release 2.1 is not signed off: its one
+`make narrow-signoff` from a clean checkout (run `narrow21_1`) did not reach
+the sign-off within the session that started it.
 
 ![release 1.1 layout](runs/layout_eco.png)
 
@@ -149,7 +153,55 @@ makes the replay timer expire in a flit-decision cycle, or matches a status in
 the cycle in which a replay ends; the surviving mutant of release 1.0
 survives again (`bench11_1`).
 
-## Release 2.0 (commit ce1de9f, cxl_arbmux_narrow, signed off)
+## Release 2.1 (cxl_arbmux_narrow with three RTL repairs, sign-off open)
+
+Release 2.1 is the narrow derivative of release 2.0 with three functional
+faults of its RTL repaired in `eco/rtl21.patch`, which make applies after
+`eco/rtl.patch` to the copy in `build/eco/src`. Each repair has a case in the
+edge bench that fails on release 2.0's RTL (`make edge-bench-v20-fail`) and
+passes on release 2.1's (run `bench21_1`).
+
+| Fault of release 2.0 | Repair | Edge-bench case |
+|---|---|---|
+| A request received after a status held over a replay was judged against the old state, so a legal request counted as an ALMP error and the handshake hung | While `status_held` is set, a request is judged against the held target with nothing pending (`rtl/vlsm.v`) | `status_request_held` (release 2.0: `ALMP_ERRORS` reads 1, the partner stays in L2 with Reset pending) |
+| A NAK accepted in the cycle in which the naked flit takes its number started no replay | The NAK's window counts the flit numbered in that cycle (`rtl/replay_buffer.v`) | `nak_on_number` (release 2.0: a new flit where the replay was due, a partner sequence error) |
+| Flits written into the elastic buffer before a short link-down were checked as new after the link-up | The read side marks every beat written before the last link-down stale, and the receive check never takes a stale flit as live (`rtl/elastic_buffer.v`, `rtl/rx_flit_check.v`) | `short_link_down` (release 2.0: a flit of the previous link-up delivered after the link-up) |
+
+On release 2.1's RTL the patched bench passes 18 of 18, the edge bench 5 of
+5, the mutation check 29 of 30 (control 20 of 20), and the own checks with
+their failing copies pass (run `bench21_1`). The edge bench is described in
+the verification document, section "Edge cases". The sign-off's mutation
+check still counts the status-copy gate mutant as surviving, because its
+bench sees only ports, and `make sim-snapshot-hold` kills it (verification
+document, section "Mutation check"). The specification, control, transmit,
+receive and interface documents state the repaired rules.
+
+The clock-tree check (`make check-clock-tree`) now counts every SRAM clock
+pin, in the insertion verdict as measured and in the skew verdict at its
+planned lead of 40 ps ahead of the register mean. On the derivative's
+outline the balance stage left three rxclk write clocks at up to 384 ps and
+two lclk read clocks 55 ps after their plan (run `cts21_1`), so
+`flow/sram_clocks.tcl` hangs the SRAM clock buffers again after it (floorplan
+document, section "SRAM clock pins"). With the placement's wire estimate
+this gives 12 of 12 trees, lclk skew 58.2 ps and rxclk 40.3 ps at SS (run
+`cts21_4`, after three hookups that did not, `cts21_1` to `cts21_3`).
+
+Open: the layout and sign-off of release 2.1. Its one `make narrow-signoff`
+from a clean checkout of commit ce7dfd0 (run `narrow21_1`) was stopped in
+the flow's ECO stage, after detailed routing (0 router markers), before the sign-off, so release 2.1 has no SIGNOFF verdict and
+its own checks have not run on a final database. In that run's global-route
+report the read clock of the elastic-buffer SRAM `u_slice7` comes 104 ps
+ahead of the lclk register mean, a skew of 90.0 ps at the planned lead
+against the 80 ps limit, because `flow/sram_clocks.tcl` fits its stage model
+to the placement's wire estimate. On the routed database before the ECO
+stages the check passes in func with 79.5 ps at SS and 79.9 ps at FF, no
+margin. That item stands in `signoff/pending`
+(`check-clock-tree:cxl_arbmux_narrow:sram-pins`).
+
+The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
+`make narrow-signoff` (section Use).
+
+## Release 2.0 (commit ce1de9f, cxl_arbmux_narrow, signed off, replaced by release 2.1)
 
 `cxl_arbmux_narrow` is release 1.1's RTL on an outline 80% as wide as
 release 1.0's, for a processor that carries twelve of these ports side by
@@ -209,16 +261,9 @@ and LVS, each own check with its failing copy. Hold at FF is +5.0 ps,
 thicker than release 1.0's +2.0 ps.
 
 Open: the run was made in two steps, through the flow's ECO at commit 3bba087
-and from there at commit ce1de9f, whose stage keys kept every earlier stage;
-one invocation from ce1de9f has not been run.
-
-The two directed cases that release 1.1 lacks are an extra bench,
-`tests/edge/cxl_edge_tb.sv` (verification document, section "Edge cases of
-release 2.0"): the replay timer expiring in a flit-decision cycle, and a
-received status matched in the cycle in which a replay ends. Both pass on
-release 1.1's RTL, in `make ci` and in the derivative's sign-off; the timer
-case fails on release 1.0's RTL, and the status case on a copy of release
-1.1's RTL that drops a status held through a replay.
+and from there at commit ce1de9f, whose stage keys kept every earlier stage.
+Release 2.0's RTL has the three faults that release 2.1 repairs, and its
+clock-tree check did not judge the SRAM clock pins.
 
 Release 1.1 was also rebuilt once from an empty build folder (run
 `signoff11_4`, a fresh clone of commit 0ed330a): the same SIGNOFF OPEN, and of
@@ -256,9 +301,11 @@ command, own scripts and views on the final database of `eco_3` as rebuilt by
 
 Closed: every target above, in every mode at every corner that the
 specification names. Open: no row of release 1.0 on the pending list. Weaknesses that stay
-listed: the one surviving mutant (an inverted test enable of the APB
-status-copy clock gate, which no port can show; verification document,
-section "Mutation check"), the notes that sign-off prints on what it leaves
+listed: the one surviving mutant of the sign-off (an inverted test enable of
+the APB status-copy clock gate, which lets `status_copy` sample the snapshot
+while it changes, a torn read that a zero-delay bench at the ports cannot
+show; `make sim-snapshot-hold` fails on it, verification document, section
+"Mutation check"), the notes that sign-off prints on what it leaves
 out (`runs/signoff_4.rst`), what the routed SDF simulation cannot annotate
 (clocking document), and a hold margin of only +2.0 ps at FF.
 
@@ -300,7 +347,11 @@ endpoint's slack to the routed block's under the project's own constraints
 `make model` runs the Murphi models (outside CI, needs the `rumur` package)
 and `make bench` the bench alone.
 
-Release 1.1 is built by `make eco-signoff`. It builds release 1.0's final
+Release 1.1 is built by `make eco-signoff` at its own commit, 8c77075. At
+later commits `build/eco/src` also takes `eco/rtl21.patch`, so these targets
+would lay out release 2.1's repairs as an ECO on release 1.0's database,
+which no release uses; they stay in the tree outside CI. At commit 8c77075,
+`make eco-signoff` builds release 1.0's final
 database as `make signoff` does, applies the RTL and testbench patches of
 `eco/` to a copy of the sources (`make eco-src`), synthesizes the patched RTL
 (`make eco-synth`), derives the change list from both RTL trees and both
@@ -314,20 +365,27 @@ finishes the database by release 1.0's own rules
 `signoff/cxl_arbmux_eco.toml` with `--record` and the own scripts and views
 on the ECO database, with `make eco-cone-check`, whose picture `make eco-picture` draws into
 `runs/layout_eco.png`. `make eco-function-ci` runs the patched bench on the
-patched RTL and `make eco-bench-v10-fail` runs it on release 1.0's RTL, where
-its two new runs must fail; both are part of `make ci`.
+patched RTL (at later commits release 2.1's) and `make eco-bench-v10-fail`
+runs it on release 1.0's RTL, where its two new runs must fail; both are part
+of `make ci`.
 
-Release 2.0 is built by `make narrow-signoff`. It runs release 1.0's stages
+Release 2.1 is built by `make narrow-signoff`. It runs release 1.0's stages
 with `FLOW_DERIVATIVE=narrow` into `build/narrow/flow`, from the fresh
-synthesis of the patched RTL to GDS with the last ECO stage `5_4_eco` before
+synthesis of the patched RTL (`rtl/` with `eco/rtl.patch` and
+`eco/rtl21.patch`) to GDS with the last ECO stage `5_4_eco` before
 the fill, then the whole sign-off of
 `signoff/cxl_arbmux_narrow.toml` with `--record` and the own scripts and
 views on that database (`build/narrow/views`), with the usage map of the
 placed database (`make narrow-congestion`) and the floorplan check with its
 wider copy (`make narrow-check-floorplan narrow-check-floorplan-fail`).
 `make narrow-place` and the other `narrow-` targets stop at one stage.
-`make edge-bench` runs the derivative's extra bench and `make edge-bench-fail`
-its failing designs; both are part of `make ci`.
+`make edge-bench` runs the derivative's extra bench, `make edge-bench-fail`
+its failing designs of releases 1.0 and 1.1, and `make edge-bench-v20-fail`
+release 2.0's RTL, where the three cases of the repairs must fail; all three
+are part of `make ci`. `make sim-snapshot-hold`, one of the own checks in
+`make ci`, holds the APB status snapshot around each load of `status_copy`
+inside the design, and its copy with the status-copy gate held open must
+fail.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so every run starts from the committed files.
@@ -339,8 +397,10 @@ SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3, GNU patch and, for `make model`, rumur. The kit is ASAP7 as installed with the
 flow. The own scripts check only what `signoff` does not measure: clock skew
-and insertion delay, the floorplan and pin rules, the SLVT share, the scan
-shift, the clock controllers and the four-state reset. One own check stands
+and insertion delay with the SRAM clock pins, the floorplan and pin rules, the
+SLVT share, the scan shift, the clock controllers, the four-state reset and
+the hold of the APB status snapshot around each load of its `pclk` copy,
+which a bench at the ports cannot see. One own check stands
 in where `signoff` cannot serve the design, with a row starting `tool:` in
 `signoff/pending`: on the ECO database its equivalence check cannot decide the
 two CRC units' contribution registers and the receive checks behind them,
@@ -360,8 +420,8 @@ gate by gate, and fails on a change list with no register in it.
 | `formal/` | Murphi models of the link protocol and the transmit pipeline |
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `signoff/` | The sign-off configurations of the three releases, the locked limits and the pending list |
-| `eco/` | Release 1.1: the RTL and testbench patches and the ECO stage on release 1.0's database |
+| `signoff/` | The sign-off configurations of release 1.0, release 1.1 and the narrow derivative, the locked limits and the pending list |
+| `eco/` | The RTL and testbench patches of release 1.1, release 2.1's RTL repairs (`eco/rtl21.patch`), and release 1.1's ECO stage on release 1.0's database |
 | `scripts/`, `tests/` | Own simulations and checks, and their inputs; `tests/edge/` holds the derivative's extra bench |
 | `doc/` | The specification and the other documents |
 | `runs/` | The run table, run records and layout pictures |
