@@ -50,5 +50,8 @@ net in that session was not examined, so this figure is not a verdict. The
 setup and hold figures of the routed database come before the flow's ECO
 stages, which repair them, and were not followed further.
 
+The routed database before the ECO stages is drawn in
+``runs/layout_narrow21_routed.png`` (``flow/picture.tcl``).
+
 Not run: both ECO stages, the
 finish, the views, the sign-off and every own check on the final database.

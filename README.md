@@ -198,6 +198,21 @@ stages the check passes in func with 79.5 ps at SS and 79.9 ps at FF, no
 margin. That item stands in `signoff/pending`
 (`check-clock-tree:cxl_arbmux_narrow:sram-pins`).
 
+| Target or figure | Measured on release 2.1 | Run (commit) | Status |
+|---|---|---|---|
+| Patched bench | 18 of 18 | `bench21_1` (working build of a41baea) | closed at RTL |
+| Edge bench, release 2.0's RTL failing the three new cases | 5 of 5 pass; the 3 new cases fail on 2.0 | `bench21_1` (a41baea) | closed at RTL |
+| Mutants, control mutants | 29 of 30 (96.7%), 20 of 20; survivor: status-copy gate, killed by `make sim-snapshot-hold` | `bench21_1` (a41baea) | closed at RTL |
+| Clock trees with SRAM pins, placement estimate | 12 of 12; lclk skew 58.2 ps, rxclk 40.3 ps at SS | `cts21_4` (e39d769), repeated in `narrow21_1` (ce7dfd0) | closed at the clock-tree stage |
+| Clock trees with SRAM pins, routed before the ECO stages, func | lclk skew 79.5 ps at SS and 79.9 ps at FF, rxclk 64.2 ps | `narrow21_1` (ce7dfd0) | open: no margin, row in `signoff/pending` |
+| Detailed route | 0 router markers, 65,121 cells, utilization 69.7% | `narrow21_1` (ce7dfd0) | measured |
+| Setup and hold after the ECO stages, the whole sign-off, own checks on the final database, views | not reached | `narrow21_1` stopped in the flow's ECO stage | open |
+
+![release 2.1 routed layout](runs/layout_narrow21_routed.png)
+
+The routed database of run `narrow21_1` before the ECO stages, drawn by
+`flow/picture.tcl`: spare groups green, clock cells red.
+
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
 
