@@ -42,7 +42,7 @@ pins measured again after the global route. This stays open, with a row in
 ``signoff/pending``.
 
 On the routed database, before the ECO stages and in func only, the check
-passes with lclk skew 79.5 ps at SS and 79.9 ps at FF, 0.1 ps under the limit,
+passes with lclk skew 79.5 ps at SS and 79.9 ps at FF, 0.5 and 0.1 ps under the limit,
 with ``u_slice7``'s read clock again the earliest sink (195.2 ps). Its lclk
 register insertion (215.2 to 245.7 ps) is far below the global-route
 report's (282.5 to 343.7 ps); whether ``5_2_route.spef`` annotates every clock
