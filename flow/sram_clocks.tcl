@@ -23,7 +23,20 @@ set dbu [$block getDbUnitsPerMicron]
 # (BUFx4, wire and SRAM pin) is taken as the larger of 45 ps plus 0.82 ps per
 # um and 40 ps plus 1 ps per um, which fits the stages measured from 28 to
 # 133 um within 14 ps (cts21_3). The buffer is placed beside the net's driver.
+#
+# An lclk pin moved this way is aimed earlier by 0.25 ps per um of its stage.
+# After detailed routing the lclk registers come 73 ps earlier than with the
+# placement estimate, and the short SRAM stages about 20 ps closer to their
+# mean, but the three stages of 110 to 134 um came 9, 50 and 59 ps closer, as
+# the router put their long runs on layers of different resistance (run
+# narrow21_1). There the skew limit leaves an SRAM pin 111 ps to spare before
+# the register mean and 18 ps after it, so an earlier aim on a long stage costs
+# little and keeps the late pins in the limit. The rxclk pins moved this way
+# came out early after routing, and keep the 40 ps lead.
 set lead 40e-12
+proc aim_lead {clock distance} {
+    return [expr {$clock eq "lclk" ? 0.25e-12 * $distance : 0.0}]
+}
 proc stage_delay {distance} {
     return [expr {max(45.0 + 0.82 * $distance, 40.0 + $distance) * 1e-12}]
 }
@@ -106,12 +119,13 @@ foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
         foreach candidate $candidates {
             lassign $candidate net latency box
             set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-            set miss [expr {abs($latency + [stage_delay $distance] - $target)}]
+            set aim [expr {$target - [aim_lead $clock $distance]}]
+            set miss [expr {abs($latency + [stage_delay $distance] - $aim)}]
             if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss $net $latency $distance $box]
+                set best [list $miss $net $latency $distance $box $aim]
             }
         }
-        lassign $best miss net latency distance box
+        lassign $best miss net latency distance box aim
         if {$clock eq "lclk" && $miss >= $arrival - $target} {
             continue
         }
@@ -121,7 +135,7 @@ foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
         $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         puts [format "sram_clocks: %s at %.1f ps on %s through %s, loads at %.1f ps, %.1f um away, aiming at %.1f ps" \
             [$pin getName] [expr {$arrival * 1e12}] [$net getName] [$inst getName] [expr {$latency * 1e12}] \
-            $distance [expr {$target * 1e12}]]
+            $distance [expr {$aim * 1e12}]]
     }
 }
 
