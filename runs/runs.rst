@@ -473,3 +473,11 @@ routing.
      - 0
      - 0 markers
      - 65,121 cells, utilization 69.7%
+   * - :doc:`cts21_5`
+     - SRAM hookup with long lclk stages aimed earlier (0.25 ps per um): the three far read clocks 65 to 75 ps ahead of the lclk mean, setup +18.5 ps, hold -5.8 ps at 4_cts (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
