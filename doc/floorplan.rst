@@ -786,18 +786,17 @@ clocks as a delay line. The stage of a ``BUFx4`` with its wire and SRAM pin
 is taken as the larger of 45 ps plus 0.82 ps per um and 40 ps plus 1 ps per
 um, which fits the stages measured from 28 to 133 um within 14 ps (run
 ``cts21_3``). A moved lclk pin is aimed 0.25 ps per um of its stage earlier
-than that plan. After detailed routing the lclk registers arrive about 73 ps
-earlier than with the placement's estimate, and the short SRAM stages about
-20 ps closer to the register mean, but the stages of 110 to 134 um came 9, 50
-and 59 ps closer, since the router put their long runs on layers of different
-resistance (run ``narrow21_1``). There the skew limit leaves an SRAM pin
-111 ps to spare before the register mean and only 18 ps after it, so an early
-aim on a long stage costs little. The moved rxclk pins came out early after
-routing and keep the 40 ps lead. The buffers on the pad nets slow the chain by about 25 ps, so
+than that plan. This rule rests on the lclk figures of ``5_2_route.spef``
+(registers 215 to 246 ps), which the final database does not confirm: there
+the registers lie at 299.3 ps mean, and the three long read-clock stages
+come 88 to 102 ps ahead of it, so the lclk skew at the lead is 91.7 ps at SS,
+over the limit (run ``narrow21_2``). The stage model is still fitted to the
+placement's estimate, against which the global-route parasitics make a long
+stage about 45 ps faster. The moved rxclk pins keep the 40 ps lead. The buffers on the pad nets slow the chain by about 25 ps, so
 the last pad is taken off while the rxclk mean of ``scan_clk`` at SS runs more
-than 15 ps past the lclk tree's. On the placed trees this puts every SRAM
-pin within the skew limit at its planned lead, lclk 58.2 ps and rxclk
-40.3 ps (run ``cts21_4``).
+than 15 ps past the lclk tree's. With the placement's estimate the hookup without the
+earlier aim put every SRAM pin within the skew limit at its planned lead,
+lclk 58.2 ps and rxclk 40.3 ps (run ``cts21_4``).
 
 Spare cells
 ~~~~~~~~~~~

@@ -481,3 +481,11 @@ routing.
      -
      -
      -
+   * - :doc:`narrow21_2`
+     - release run of release 2.1 from a clean checkout of 4712c2d to the final database; own clock-tree check fails (lclk 91.7 ps at SS); sign-off not finished
+     - +18.4 ps (flow, final)
+     - 0.0 ps
+     - +5.4 ps (flow, final)
+     - 0
+     - 0 markers
+     - 65,283 cells, utilization 69.8%

@@ -18,8 +18,9 @@ buffers and the clock-port buffers among them.
 
 **Status: release 1.0 is signed off. Release 1.1 is open on one tool item.
 Release 2.0 is signed off but carries three functional faults, which release
-2.1 repairs. Release 2.1 passes its function checks on the RTL, and its
-layout and sign-off are open.** For
+2.1 repairs. Release 2.1 passes its function checks on the RTL. Its layout reached a
+final database, on which the own clock-tree check fails on the SRAM clock
+pins, and its sign-off is open.** For
 release 1.0, one `make signoff` on commit 8a712dd (run
 `signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
 capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
@@ -186,17 +187,18 @@ document, section "SRAM clock pins"). With the placement's wire estimate
 this gives 12 of 12 trees, lclk skew 58.2 ps and rxclk 40.3 ps at SS (run
 `cts21_4`, after three hookups that did not, `cts21_1` to `cts21_3`).
 
-Open: the layout and sign-off of release 2.1. Its one `make narrow-signoff`
-from a clean checkout of commit ce7dfd0 (run `narrow21_1`) was stopped in
-the flow's ECO stage, after detailed routing (0 router markers), before the sign-off, so release 2.1 has no SIGNOFF verdict and
-its own checks have not run on a final database. In that run's global-route
-report the read clock of the elastic-buffer SRAM `u_slice7` comes 104 ps
-ahead of the lclk register mean, a skew of 90.0 ps at the planned lead
-against the 80 ps limit, because `flow/sram_clocks.tcl` fits its stage model
-to the placement's wire estimate. On the routed database before the ECO
-stages the check passes in func with 79.5 ps at SS and 79.9 ps at FF, no
-margin. That item stands in `signoff/pending`
-(`check-clock-tree:cxl_arbmux_narrow:sram-pins`).
+Open: the sign-off of release 2.1 and its SRAM clock pins. Its one `make
+narrow-signoff` from a clean checkout of commit 4712c2d (run `narrow21_2`)
+reached the final database with 0 router markers, setup +18.4 ps and hold
++5.4 ps in the flow's view. The sign-off was still running when the session
+ended, so release 2.1 has no SIGNOFF verdict. The checks that had finished
+passed, slack 63 of 63 among them. The own clock-tree check fails on the final
+database: lclk skew 91.7 ps at SS at the planned SRAM lead, 9 of 12 trees.
+`flow/sram_clocks.tcl` aims the three long read-clock stages of the elastic
+buffer early, by a rule that rested on the lclk figures of `5_2_route.spef`,
+and the final parasitics do not bear those out. That item stands in
+`signoff/pending` (`check-clock-tree:cxl_arbmux_narrow:sram-pins`). The
+earlier run `narrow21_1` (commit ce7dfd0) stopped in the flow's ECO stage.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
@@ -204,14 +206,14 @@ margin. That item stands in `signoff/pending`
 | Edge bench, release 2.0's RTL failing the three new cases | 5 of 5 pass; the 3 new cases fail on 2.0 | `bench21_1` (a41baea) | closed at RTL |
 | Mutants, control mutants | 29 of 30 (96.7%), 20 of 20; survivor: status-copy gate, killed by `make sim-snapshot-hold` | `bench21_1` (a41baea) | closed at RTL |
 | Clock trees with SRAM pins, placement estimate | 12 of 12; lclk skew 58.2 ps, rxclk 40.3 ps at SS | `cts21_4` (e39d769), repeated in `narrow21_1` (ce7dfd0) | closed at the clock-tree stage |
-| Clock trees with SRAM pins, routed before the ECO stages, func | lclk skew 79.5 ps at SS and 79.9 ps at FF, rxclk 64.2 ps | `narrow21_1` (ce7dfd0) | open: no margin, row in `signoff/pending` |
-| Detailed route | 0 router markers, 65,121 cells, utilization 69.7% | `narrow21_1` (ce7dfd0) | measured |
-| Setup and hold after the ECO stages, the whole sign-off, own checks on the final database, views | not reached | `narrow21_1` stopped in the flow's ECO stage | open |
+| Clock trees with SRAM pins, final database | FAIL: 9 of 12, lclk skew 91.7 ps at SS in func, shift and capture; rxclk 53.8 ps | `narrow21_2` (4712c2d) | open, row in `signoff/pending` |
+| Final database | 0 router markers, 65,283 cells, utilization 69.8%, flow's setup +18.4 ps and hold +5.4 ps | `narrow21_2` (4712c2d) | measured |
+| Sign-off | not finished: 20 checks passed, none failed, the rest still running when the session ended | `narrow21_2` (4712c2d) | open |
 
-![release 2.1 routed layout](runs/layout_narrow21_routed.png)
+![release 2.1 final layout](runs/layout_narrow21_final.png)
 
-The routed database of run `narrow21_1` before the ECO stages, drawn by
-`flow/picture.tcl`: spare groups green, clock cells red.
+The final database of run `narrow21_2`, drawn by `flow/picture.tcl`: spare
+groups green, clock cells red.
 
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
