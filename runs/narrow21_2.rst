@@ -29,7 +29,8 @@ SIGNOFF verdict from it. What the log showed by then:
    sign-off log at the time (signoff 1.6d, -j 8), checks finished so far:
    PASS size, placement, structure, grid, design, crossings, equiv, lvs,
         macros, parasitics, electrical, slack (63 of 63), corners, power,
-        rtl, routing, coverage, bench (18 of 18), ir, gatesim (24 of 24)
+        rtl, routing, coverage, bench (18 of 18), ir, gatesim (24 of 24), drc,
+        mutants
    N/A  lock, frozen, rebuilt, antenna
    not finished: every other check, so no verdict
 

@@ -208,7 +208,7 @@ earlier run `narrow21_1` (commit ce7dfd0) stopped in the flow's ECO stage.
 | Clock trees with SRAM pins, placement estimate | 12 of 12; lclk skew 58.2 ps, rxclk 40.3 ps at SS | `cts21_4` (e39d769), repeated in `narrow21_1` (ce7dfd0) | closed at the clock-tree stage |
 | Clock trees with SRAM pins, final database | FAIL: 9 of 12, lclk skew 91.7 ps at SS in func, shift and capture; rxclk 53.8 ps | `narrow21_2` (4712c2d) | open, row in `signoff/pending` |
 | Final database | 0 router markers, 65,283 cells, utilization 69.8%, flow's setup +18.4 ps and hold +5.4 ps | `narrow21_2` (4712c2d) | measured |
-| Sign-off | not finished: 20 checks passed, none failed, the rest still running when the session ended | `narrow21_2` (4712c2d) | open |
+| Sign-off | not finished: 22 checks passed (slack, drc, lvs, equiv, mutants among them), none failed; clocks, sdc, constrained, exceptions, levels, goals, faults and record still running when the session ended | `narrow21_2` (4712c2d) | open |
 
 ![release 2.1 final layout](runs/layout_narrow21_final.png)
 
