@@ -25,14 +25,12 @@ set dbu [$block getDbUnitsPerMicron]
 # 133 um within 14 ps (cts21_3). The buffer is placed beside the net's driver.
 #
 # An lclk pin moved this way is aimed earlier by 0.25 ps per um of its stage.
-# After detailed routing the lclk registers come 73 ps earlier than with the
-# placement estimate, and the short SRAM stages about 20 ps closer to their
-# mean, but the three stages of 110 to 134 um came 9, 50 and 59 ps closer, as
-# the router put their long runs on layers of different resistance (run
-# narrow21_1). There the skew limit leaves an SRAM pin 111 ps to spare before
-# the register mean and 18 ps after it, so an earlier aim on a long stage costs
-# little and keeps the late pins in the limit. The rxclk pins moved this way
-# came out early after routing, and keep the 40 ps lead.
+# The rule rests on the lclk register arrivals read on 5_2_route.odb with
+# 5_2_route.spef (215 to 246 ps, runs narrow21_1 and narrow21_2), which the
+# final database does not confirm (mean 299.3 ps): there the three long
+# read-clock stages come 88 to 102 ps ahead of the mean and the lclk skew at
+# the lead is 91.7 ps at SS, over the limit (run narrow21_2, a row in
+# signoff/pending). The rxclk pins keep the 40 ps lead.
 set lead 40e-12
 proc aim_lead {clock distance} {
     return [expr {$clock eq "lclk" ? 0.25e-12 * $distance : 0.0}]

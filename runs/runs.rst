@@ -489,3 +489,11 @@ routing.
      - 0
      - 0 markers
      - 65,283 cells, utilization 69.8%
+   * - :doc:`equiv11_6`
+     - retry of release 1.1's equivalence check at 8c77075: did not run, release 1.1's final database not rebuilt
+     -
+     -
+     -
+     -
+     -
+     -

@@ -206,6 +206,7 @@ earlier run `narrow21_1` (commit ce7dfd0) stopped in the flow's ECO stage.
 | Edge bench, release 2.0's RTL failing the three new cases | 5 of 5 pass; the 3 new cases fail on 2.0 | `bench21_1` (a41baea) | closed at RTL |
 | Mutants, control mutants | 29 of 30 (96.7%), 20 of 20; survivor: status-copy gate, killed by `make sim-snapshot-hold` | `bench21_1` (a41baea) | closed at RTL |
 | Clock trees with SRAM pins, placement estimate | 12 of 12; lclk skew 58.2 ps, rxclk 40.3 ps at SS | `cts21_4` (e39d769), repeated in `narrow21_1` (ce7dfd0) | closed at the clock-tree stage |
+| SRAM clock hookup with the early aim of long lclk stages, placement estimate | three far read clocks 65 to 75 ps ahead of the lclk mean at 4_cts; skew at the lead 64.9 ps worked out from the report | `cts21_5` (4712c2d), repeated in `narrow21_2` | superseded by the final database below |
 | Clock trees with SRAM pins, final database | FAIL: 9 of 12, lclk skew 91.7 ps at SS in func, shift and capture; rxclk 53.8 ps | `narrow21_2` (4712c2d) | open, row in `signoff/pending` |
 | Final database | 0 router markers, 65,283 cells, utilization 69.8%, flow's setup +18.4 ps and hold +5.4 ps | `narrow21_2` (4712c2d) | measured |
 | Sign-off | not finished: 22 checks passed (slack, drc, lvs, equiv, mutants among them), none failed; clocks, sdc, constrained, exceptions, levels, goals, faults and record still running when the session ended | `narrow21_2` (4712c2d) | open |
