@@ -333,10 +333,13 @@ no nak, no counter and no command report.
 An accepted flit sets ``last_good`` to its number and advances ``expected``.
 io and cache/mem flits go to their link layer, and ALMP flits to ``almp_ctrl``.
 Flits are delivered in sequence order on each port and never twice. A flit held
-at one port stalls the other port, and the ALMPs behind it, only once the next
-beat is for the held port and that port's two-beat slice is full. A flit that the
-PHY cuts off at a link-down is never delivered. The beats up to the next flit
-boundary are dropped, and the next admitted flit carries the loss flag.
+at one port stalls the other port only once the next beat is for the held port
+and that port's two-beat slice is full. An ALMP takes effect when it is checked,
+which can be before the flits ahead of it have been taken. It waits only once
+more than three beats for one held port, or more than two for each of two held
+ports, are ahead of it. A flit that the PHY cuts off at a link-down is never
+delivered. The beats up to the next flit boundary are dropped, and the next
+admitted flit carries the loss flag.
 
 In latency-optimized mode the first half of a flit is released to its link
 layer as soon as the first-half CRC passes and the flit is accepted by the rules
