@@ -16,7 +16,7 @@ include eco/eco.mk
 include flow/derivative.mk
 
 # checks that CI runs at every landing
-ci: function-ci eco-function-ci eco-bench-v10-fail edge-bench edge-bench-fail edge-bench-v20-fail own-checks own-checks-fail flow-ci
+ci: function-ci eco-function-ci eco-bench-v10-fail edge-bench edge-bench-fail edge-bench-v20-fail edge-bench-v21-fail own-checks own-checks-fail flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function -j 8

@@ -49,7 +49,7 @@ Signals between the receive units
      - 512, 1, 1
      - ``elastic_buffer``
      - ``rx_flit_check``
-     - Read register, the loss flag of its flit, and a beat written before the last link-down
+     - Read register, the loss flag of its flit, and a beat of a flit admitted before the last link-up
    * - ``beat_load``
      - 1
      - ``rx_flit_check``
@@ -150,6 +150,11 @@ Pointers
      - rxclk
      - half-flits
      - Gray code of ``write_pointer[6:1]``, updated after the second beat of each half
+   * - ``write_flit_gray``
+     - 5
+     - rxclk
+     - flits
+     - Gray code of the flit slot after the last admitted flit, updated when beat 0 of a flit is written
    * - ``read_pointer``
      - 7
      - lclk
@@ -194,21 +199,40 @@ written again until the reader has left the slot, so the ``lclk`` register
 ``sram_loss`` can read it through a plain multiplexer. ``read_loss`` follows the
 read register.
 
-The buffer is emptied only by a reset, so beats written before a link-down can
-still be in it when the link comes up again. While ``link_up`` is low the read
-side copies the synchronized write pointer into ``stale_half_gray`` and sets
-``stale_pending``. Every beat read while ``link_up`` is low, or while
-``stale_pending`` is set and the read pointer has not reached
-``stale_half_gray``, is marked stale (``sram_stale``, then ``read_stale`` with
-the read register). ``stale_pending`` falls when the pointers meet. A link-down
-too short for the synchronizer to see is not a link-down at the flit layer.
-
 While ``rxclk_l_reset_n`` alone is low, ``loss_pending`` is cleared and the
 beats that arrive are dropped without setting it. An ``lclk`` reset is a link
 reset after which both ends restart from sequence number 0, so nothing lost
 under it needs a nak. The ``rxclk`` reset at power-on sets the flag, so the
 first flit after power-on carries it and is naked if it is checked with the
 link up.
+
+Stale mark
+~~~~~~~~~~
+
+The buffer is emptied only by a reset, so flits admitted before a link-down
+can still be in it when the link comes up again. The writer therefore also
+publishes its admitted flits in ``write_flit_gray``, which reaches ``lclk``
+through ``u_write_flit_sync``. While ``link_up`` is low and in the four cycles
+after it rises (``link_down_recent``), the read side copies the synchronized
+value into ``stale_flit_gray`` and sets ``stale_pending``. Every beat read in
+those cycles is marked stale, and so is every beat read while
+``stale_pending`` is set and ``read_pointer[6:2]`` has not reached
+``stale_flit_gray``. ``stale_pending`` falls when the pointers meet. The mark
+is taken into ``sram_stale`` with the read and into ``read_stale`` with the
+read register. While ``link_up`` is low both are set, because a beat already
+read from the SRAM belongs to a flit admitted before the link-down.
+
+The four cycles cover the crossing. ``link_up`` rises at the third ``lclk``
+edge after ``phy_link_up`` at the earliest (two in ``u_link_sync``, one in
+``apb_regs``). A flit whose beat 0 is on ``phy_rx_*`` before ``phy_link_up``
+rises is admitted at the second ``rxclk`` edge, and ``u_write_flit_sync``
+shows it at most three ``lclk`` edges later, by the third cycle with
+``link_up`` high, which leaves one cycle of margin. The pointer counts admissions, so the mark does not wait
+for the half that holds beat 0 to be published, and a gap in ``phy_rx_valid``
+inside the flit makes no difference. A flit whose beat 0 reaches the PHY up
+to about the cycle in which ``link_up`` rises can be marked stale as well. A
+link-down too short for the synchronizer to see is not a link-down at the flit
+layer.
 
 Read side
 ~~~~~~~~~
@@ -223,12 +247,12 @@ SRAM output while the read register is occupied.
 Resets
 ~~~~~~
 
-The write pointer, ``write_half_gray`` and ``read_flit_seen`` are held at zero
-while ``rxclk_reset_n`` or ``rxclk_l_reset_n`` is low, and no SRAM write takes
-place. The read pointer and ``read_flit_gray`` are held at zero while
+The write pointer, ``write_half_gray``, ``write_flit_gray`` and
+``read_flit_seen`` are held at zero while ``rxclk_reset_n`` or
+``rxclk_l_reset_n`` is low, and no SRAM write takes place. The read pointer and ``read_flit_gray`` are held at zero while
 ``lclk_reset_n`` or ``lclk_rx_reset_n`` is low, and ``half_available`` is
 forced low. Because every reset input is held for at least
-four cycles of both clocks, both Gray pointers are zero at both ends before
+four cycles of both clocks, every Gray pointer is zero at both ends before
 either side is released.
 
 Receive check
@@ -302,9 +326,9 @@ hold buffer.
    * - Signal
      - Condition
    * - ``hold_pop``
-     - The head has a verdict, or gets it in this cycle, and either needs no egress or its slice has ``in_ready``. Every head is popped while ``link_up`` is low
+     - ``link_up`` is high, the head has a verdict, or gets it in this cycle, and either needs no egress or its slice has ``in_ready``
    * - ``hold_room``
-     - A hold entry is free or the head is popped
+     - A hold entry is free, the head is popped, or ``link_up`` is low
    * - ``read_advance``
      - The read register holds a beat, and the check register is empty or passes its beat on (``check_free``)
    * - ``read_load``
@@ -446,8 +470,12 @@ cleared before any header carries it.
 Link down and flush
 ~~~~~~~~~~~~~~~~~~~
 
-While ``link_up`` is low the elastic buffer is still read, every beat is popped
-from the hold buffer without delivery and no rule takes effect. ``rx_expected``,
+While ``link_up`` is low the elastic buffer is still read and no rule takes
+effect. The hold buffer is emptied in every such cycle (``hold_valid``,
+``hold_write``, ``hold_head`` and ``head_select`` return to their reset
+values), and the beat of the check register enters it and is discarded with
+it, so a single cycle of ``link_up`` low leaves no beat of an earlier flit
+behind the egress slices. ``rx_expected``,
 ``rx_last_good``, ``discarding``, ``first_half_sent`` and ``rx_nak_request`` are
 held at 0, 1023, 1, 0 and 0. Each link-up therefore starts discarding, and the
 first flit accepted is one with an explicit SEQ of 0. Beats already in the egress slices stay there and
@@ -590,7 +618,7 @@ Requirements on other units
 - ``flit_crc`` must load its running CRC only in a cycle with ``crc_valid``,
   because the receive check can leave gaps between the beats of a half-flit.
 - The crossings into ``lclk`` are the synchronizer inputs from
-  ``write_half_gray`` and the path from ``loss_flags`` through the slot
+  ``write_half_gray`` and ``write_flit_gray`` and the path from ``loss_flags`` through the slot
   multiplexer into ``sram_loss``. The crossing into ``rxclk`` is the
   synchronizer input from ``read_flit_gray``. Each needs the one-period
   ``set_max_delay`` bound of the other clock-domain crossings.

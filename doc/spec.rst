@@ -213,9 +213,10 @@ reset. While the link is down, ``phy_tx_valid`` is low, the transmit sequence
 number, the acknowledge pointer and the replay buffer are cleared, the receive
 check discards everything, and both vLSMs are in Reset. Flits received before a
 link-down never reach a link layer or a vLSM after the next link-up, however
-short the link-down. The elastic buffer keeps them, so its read side notes the
-write pointer while the link is down, and the receive check discards every
-beat written before the last pointer noted. At each link-up both
+short the link-down. The elastic buffer keeps them, so its writer publishes the
+flits it admits, its read side notes that pointer while the link is down and in
+the first four cycles after it comes up, and the receive check discards every
+flit admitted before the last pointer noted. At each link-up both
 ends start with sequence number 0, expect sequence number 0, and have
 ``last_good`` at 1023. The receive check starts each link-up with
 ``discarding`` set, because the two ends see link-up at different times and the

@@ -143,6 +143,10 @@ Pipeline registers
 enable instead of a clock gate. Its contribution register loads every cycle and
 needs neither.
 
+While ``link_up`` is low, ``build_valid`` and the ``crc_valid`` of the builder's
+``flit_crc`` are cleared together, so no beat chosen before a link-down reaches
+the PHY register after it, however short the link-down.
+
 Ingress
 -------
 

@@ -523,9 +523,38 @@ cycle.
        ``phy_link_up`` drops for 20, 5 and 40 cycles
      - After each link-up every flit delivered carries that link-up's tag, in order and once,
        and both vLSMs reach Active
+   * - Link-down in the middle of a received flit
+     - ``link_down_mid_flit``
+     - The partner streams io flits up to the wrap of its numbering and begins the next one,
+       which carries SEQ 0 explicitly. ``phy_link_up`` drops for 2 cycles from 1 cycle before
+       to 3 cycles after the cycle of its beat 0, and for 1 cycle from that cycle to 3 cycles
+       after it. The PHY delivers beats 1 to 3 in the next cycles
+     - That flit never reaches ``ll_io_rx`` or ``ll_cm_rx``. The first flit delivered after the
+       link-down is the partner's first io flit of the next link-up, and every flit of that
+       link-up is delivered in order and once. Both vLSMs reach Active
+   * - Link-down with a flit on its way to a link layer
+     - ``link_down_egress``
+     - A single partner io flit, with ``ll_io_rx`` ready. ``phy_link_up`` drops for 2 and then
+       1 cycles, from 8 cycles before to 3 cycles after the cycle in which beat 0 reaches
+       ``ll_io_rx`` without a link-down (13 cycles after the partner's beat 0), so always after
+       the flit's last beat at the PHY
+     - Each beat delivered is the next beat of its flit. After a flit left unfinished the next
+       beat has ``sof``, and no beat of the previous link-up is delivered once the design's
+       first flit of the next link-up is on ``phy_tx_data``. Every flit of the next link-up
+       arrives
+   * - Link-down under transmit traffic
+     - ``link_down_transmit``
+     - Both link layers offer flits back to back. ``phy_link_up`` drops for 1 and then 2 cycles,
+       from each of the four cycles of a slot
+     - ``phy_tx_valid`` is high only in whole 4-cycle slots, apart from the slot that the
+       link-down cuts. The first flit after the link-down has a good CRC and SEQ 0, or is a NOP
+       with ACK 1023. Every flit offered after the link-up is sent and accepted in order
 
 The bench checks every flit at ``ll_io_rx`` and ``ll_cm_rx`` against the
-partner's payload, in order and never twice. All five runs pass on the RTL of
+partner's payload, in order and never twice, and in the three link-down cases
+every beat. Flits that the link layers offered before a link-down can be lost
+with it, so in ``link_down_transmit`` a sent flit may follow a later one of
+those offered, never an earlier one. All eight runs pass on the RTL of
 release 2.1. ``make edge-bench-fail`` shows each case
 failing on a wrong design. On release 1.0's RTL ``timer_decision`` fails, with
 new flit 14 in the expiry's decision slot and one partner sequence error. On a
@@ -536,6 +565,27 @@ bench on release 2.0's RTL (without ``eco/rtl21.patch``), where the three new
 cases fail: ``ALMP_ERRORS`` reads 1 after the held status, the slot after the
 NAK carries a new flit instead of the replay, and a flit of the previous
 link-up is delivered after the link-up.
+
+``make edge-bench-v21-fail`` runs the bench on release 2.1's RTL without
+``eco/rtl21_link_down.patch``, where the three link-down cases fail at their
+first trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trial
+     - Failure
+   * - ``link_down_mid_flit``
+     - 2 cycles from the cycle of beat 0 (4965)
+     - The flit is delivered on ``ll_io_rx`` in cycle 4977 as the first flit of the next
+       link-up, and the partner's vLSMs do not reach Active
+   * - ``link_down_egress``
+     - 2 cycles from 3 cycles before the delivery of beat 0
+     - Beat 3 follows beat 0 on ``ll_io_rx`` in place of beat 1 (cycle 2168)
+   * - ``link_down_transmit``
+     - 1 cycle at slot phase 0
+     - ``phy_tx_valid`` is high alone in cycle 874, outside a slot
 
 Release 1.0's RTL passes ``status_replay_end``. At this corner it moves the
 vLSM one cycle early, at the end of the last grant cycle, which no port shows,
@@ -832,11 +882,16 @@ Not covered
   bench checks the numbers these headers carry and the SEQ rules it can place.
 - After a link-down without reset, beats that arrive at ``ll_*_rx`` within 12
   cycles are accepted if they continue the expected flits, without checking
-  that they were already in the egress slices.
-- Beats that the PHY delivers while ``phy_link_up`` is low. The stale mark
-  takes the write pointer through its synchronizer, so such beats written in
-  the last two or three ``lclk`` cycles before the link is up are checked as
-  new. The partner of ``short_link_down`` is silent while the link is down.
+  that they were already in the egress slices. The link-down cases likewise
+  accept beats of the previous link-up in order until the design's first flit
+  of the next link-up is on ``phy_tx_data``, because the ports do not show
+  which beats were in the egress slices or when the design saw the link go
+  down.
+- A partner flit whose beat 0 reaches the PHY port after ``phy_link_up`` has
+  risen again, while the design still sees the link down. ``link_down_mid_flit``
+  begins its flit no later than the last cycle with ``phy_link_up`` low.
+- The link-down cases in latency-optimized mode, on ``ll_cm_rx`` (no partner
+  cache/mem flits are sent) and with ``phy_tx_hold`` high.
 - A flit cut off on the PHY by a link-down. The partner of every run finishes
   the flit it is sending.
 - A replay-timer expiry in a decision cycle with an ALMP pending or with
@@ -860,6 +915,11 @@ positions:
   the design's receive check is up before the first partner flit arrives.
 - On a link-down without reset the partner finishes the flit it is sending, so
   the design never sees a partial flit at the elastic buffer.
+  ``link_down_mid_flit`` also lets the partner begin a flit while
+  ``phy_link_up`` is low.
+- A flit whose last beat reaches the PHY port after ``phy_link_up`` falls is
+  never delivered, because the design sees the link go down before it could
+  have checked that flit.
 - A write to a counter is answered with ``apb_pslverr`` low, because it is not
   ignored.
 - After a ``presetn`` alone the counters are not checked against their old

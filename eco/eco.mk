@@ -8,8 +8,9 @@ ECO_NETLIST = $(ECO_ORFS)/1_2_yosys.v
 .PHONY: eco-src eco-synth
 
 # patched copy of the RTL, bench and design description; the design
-# descriptions of release 1.0's RTL (src_v10) and of release 2.0's, without
-# eco/rtl21.patch (src_v20), each with the patched bench, go beside it
+# descriptions of release 1.0's RTL (src_v10), of release 2.1's without
+# eco/rtl21_link_down.patch (src_v21) and of release 2.0's, without
+# eco/rtl21.patch as well (src_v20), each with the patched bench, go beside it
 $(ECO_DIR)/src.key: flow-force
 	$(call flow_key,$(ECO_PATCHES) $(FLOW_RTL) tb/* design.json,)
 
@@ -20,10 +21,13 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.key
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cp -r rtl $(ECO_DIR)/src_v10/
 	cp -r $(ECO_SRC)/tb $(ECO_DIR)/src_v10/
-	rm -rf $(ECO_DIR)/src_v20 && cp -r $(ECO_SRC) $(ECO_DIR)/src_v20
+	rm -rf $(ECO_DIR)/src_v21 && cp -r $(ECO_SRC) $(ECO_DIR)/src_v21
+	patch -R -d $(ECO_DIR)/src_v21 -p1 --no-backup-if-mismatch < eco/rtl21_link_down.patch
+	rm -rf $(ECO_DIR)/src_v20 && cp -r $(ECO_DIR)/src_v21 $(ECO_DIR)/src_v20
 	patch -R -d $(ECO_DIR)/src_v20 -p1 --no-backup-if-mismatch < eco/rtl21.patch
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_DIR)/src_v10 > $(ECO_DIR)/design_v10.json
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_DIR)/src_v21 > $(ECO_DIR)/design_v21.json
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_DIR)/src_v20 > $(ECO_DIR)/design_v20.json
 
 eco-src: $(ECO_DIR)/design.json

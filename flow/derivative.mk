@@ -6,7 +6,7 @@ NARROW_CONFIG   = signoff/cxl_arbmux_narrow.toml
 NARROW_VIEWS    = VIEWS_DB=$(NARROW_FLOW)/6_final.odb VIEWS_DIR=build/narrow/views
 
 .PHONY: narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds narrow-picture
-.PHONY: edge-bench edge-bench-fail edge-bench-v20-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail
+.PHONY: edge-bench edge-bench-fail edge-bench-v20-fail edge-bench-v21-fail narrow-congestion narrow-signoff narrow-check-floorplan narrow-check-floorplan-fail
 
 narrow-synth narrow-floorplan narrow-place narrow-cts narrow-route narrow-gds: $(ECO_DIR)/design.json
 	$(NARROW) $(patsubst narrow-%,%,$@)
@@ -54,7 +54,7 @@ narrow-signoff: $(ECO_DIR)/design.json
 	$(MAKE) sim-occ-netlist sim-occ-netlist-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) sim-occ-netlist-sdf sim-occ-netlist-sdf-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) own-checks own-checks-fail || status=1; \
-	$(MAKE) edge-bench-fail edge-bench-v20-fail || status=1; \
+	$(MAKE) edge-bench-fail edge-bench-v20-fail edge-bench-v21-fail || status=1; \
 	$(MAKE) -j 2 views $(NARROW_VIEWS) || status=1; \
 	$(MAKE) views-check views-check-fail $(NARROW_VIEWS) || status=1; \
 	$(MAKE) views-sdc-check views-sdc-check-fail $(NARROW_VIEWS) || status=1; \
@@ -73,6 +73,9 @@ edge-bench: $(ECO_DIR)/design.json
 	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=status_request_held.log"
 	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=nak_on_number.log"
 	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=short_link_down.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=link_down_mid_flit.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=link_down_egress.log"
+	grep -q "BENCH PASS" "$(SIGNOFF_DIR)/edge/coverage/line1/test=link_down_transmit.log"
 
 # release 1.0's RTL must fail the timer case, and a copy of the patched RTL
 # that drops a status held through a replay must fail the status case
@@ -102,3 +105,16 @@ edge-bench-v20-fail: $(ECO_DIR)/design.json
 		"$(EDGE_DIR)/v20/coverage/line1/test=nak_on_number.log"
 	grep -q "short link-down, [0-9]* cycles: ll_io_rx delivered a flit of link-up [0-9]* (index [0-9]*) in link-up [0-9]*" \
 		"$(EDGE_DIR)/v20/coverage/line1/test=short_link_down.log"
+
+# release 2.1's RTL, without eco/rtl21_link_down.patch, must fail the three
+# link-down cases that the patch repairs
+edge-bench-v21-fail: $(ECO_DIR)/design.json
+	mkdir -p $(EDGE_DIR)
+	! signoff run $(NARROW_CONFIG) --only design,coverage -D design_json=$(ECO_DIR)/design_v21.json \
+		--out $(EDGE_DIR)/v21 -j 8 > $(EDGE_DIR)/v21.log 2>&1
+	grep -q "mid-flit link-down, offset -*[0-9]*, [0-9]* cycles: ll_io_rx delivered the flit begun in cycle [0-9]*" \
+		"$(EDGE_DIR)/v21/coverage/line1/test=link_down_mid_flit.log"
+	grep -q "egress link-down, offset -*[0-9]*, [0-9]* cycles: ll_io_rx delivered beat [0-9]* of flit [0-9]* of link-up [0-9]* in place of beat [0-9]*" \
+		"$(EDGE_DIR)/v21/coverage/line1/test=link_down_egress.log"
+	grep -q "transmit link-down, slot phase [0-9]*, [0-9]* cycles: phy_tx_valid high for [0-9]* cycles from cycle [0-9]*, not whole slots" \
+		"$(EDGE_DIR)/v21/coverage/line1/test=link_down_transmit.log"

@@ -181,6 +181,37 @@ module cxl_edge_tb;
   bit target_written = 1'b0;
   longint target_cycle = 0;
 
+  // beat-level receive monitor, partner flits keyed by link-up * 65536 + index
+  bit beats_checked = 1'b0;
+  string trial_label = "receive";
+  int payloads_sent = 0;
+  flit_t sent_payload [int];
+  int payload_order [0:1][$];
+  int beat_key [0:1] = '{-1, -1};
+  int beat_position [0:1] = '{-1, -1};
+  int up_epoch = 0;
+  int banned_key = -1;
+  longint banned_start = 0;
+  bit first_pending = 1'b0;
+  int first_epoch = 0;
+  int traced_key = -1;
+  int traced_beats = 0;
+  longint traced_first = -1;
+  longint traced_last = -1;
+
+  // phy_tx slot monitor
+  bit slots_checked = 1'b0;
+  bit tx_gaps = 1'b0;
+  bit link_seen = 1'b1;
+  longint link_fall = -1;
+  longint down_from = -1;
+  longint run_start = -1;
+  bit first_slot_due = 1'b0;
+  flit_t first_slot = '0;
+
+  // a partner flit started in a given cycle even while phy_link_up is low
+  bit shot_anytime = 1'b0;
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -246,10 +277,25 @@ module cxl_edge_tb;
       end
     end
 
+    if (phy_link_up !== 1'b1) begin
+      link_fall = cycle;
+      if (link_seen) begin
+        down_from = cycle;
+      end
+    end
+    link_seen = phy_link_up === 1'b1;
+
     for (int channel = 0; channel < 2; channel++) begin
       if (rx_valid[channel] === 1'b1 && rx_ready[channel]) begin
-        take_beat(channel);
+        if (beats_checked) begin
+          follow_beat(channel);
+        end else begin
+          take_beat(channel);
+        end
       end
+    end
+    if (slots_checked) begin
+      watch_slots();
     end
 
     // a link-down ends the slots, and the next link-up starts from sequence number 0
@@ -262,6 +308,7 @@ module cxl_edge_tb;
     end
     if (!monitor_up && tx_quiet && phy_link_up && phy_tx_valid === 1'b1) begin
       monitor_up = 1'b1;
+      up_epoch = link_epoch;
       slot_base = cycle;
       dut_next = 0;
       dut_ack = 0;
@@ -319,6 +366,159 @@ module cxl_edge_tb;
     rx_taken[channel]++;
   endfunction
 
+  function automatic string flit_name(int key);
+    return $sformatf("flit %0d of link-up %0d", key % 65536, key / 65536);
+  endfunction
+
+  function automatic logic [511:0] payload_beat(logic [511:0] data, int position);
+    flit_t mask = payload_mask(1'b0);
+    return data & mask[512*position +: 512];
+  endfunction
+
+  // each beat against the partner's flit, so a beat left out or delivered late is seen where it happens
+  function automatic void follow_beat(int channel);
+    string port = channel == 0 ? "ll_io_rx" : "ll_cm_rx";
+    logic [511:0] data = rx_data[channel];
+    int key;
+    int place[$];
+    int skipped;
+    int position;
+    int found = -1;
+
+    if (rx_sof[channel] === 1'b1) begin
+      // a flit cut short by a link-down is dropped, and the design sees the link go down some cycles after the port
+      if (beat_position[channel] >= 0 && beat_position[channel] < 3 && beat_key[channel] / 65536 == link_epoch) begin
+        fail($sformatf("%s: %s sof in cycle %0d after beat %0d of %s", trial_label, port, cycle,
+                       beat_position[channel], flit_name(beat_key[channel])));
+      end
+      beat_position[channel] = -1;
+      key = 65536 * int'(data[16 +: 16]) + int'(data[32 +: 16]);
+      if (!sent_payload.exists(key) || payload_beat(data, 0) != payload_beat(sent_payload[key][511:0], 0)) begin
+        fail($sformatf("%s: %s delivered a beat 0 in cycle %0d that the partner never sent", trial_label, port,
+                       cycle));
+        return;
+      end
+      if (key == banned_key) begin
+        fail($sformatf("%s: %s delivered the flit begun in cycle %0d (link-up %0d) in cycle %0d", trial_label, port,
+                       banned_start, key / 65536, cycle));
+      end else if (key / 65536 < up_epoch) begin
+        fail($sformatf("%s: %s delivered %s in cycle %0d, after link-up %0d", trial_label, port, flit_name(key),
+                       cycle, up_epoch));
+      end
+      if (first_pending) begin
+        first_pending = 1'b0;
+        if (key / 65536 != first_epoch) begin
+          fail($sformatf("%s: first flit delivered after the link-down is %s (%s, cycle %0d), not one of link-up %0d",
+                         trial_label, flit_name(key), port, cycle, first_epoch));
+        end
+      end
+
+      // flits of an earlier link-up may be lost at its link-down, no others
+      place = payload_order[channel].find_first_index(entry) with (entry == key);
+      if (place.size() == 0) begin
+        fail($sformatf("%s: %s delivered %s twice or on the wrong port in cycle %0d", trial_label, port,
+                       flit_name(key), cycle));
+        return;
+      end
+      for (int index = 0; index < place[0]; index++) begin
+        skipped = payload_order[channel].pop_front();
+        if (skipped / 65536 >= key / 65536) begin
+          fail($sformatf("%s: %s delivered %s in cycle %0d before %s", trial_label, port, flit_name(key), cycle,
+                         flit_name(skipped)));
+        end
+      end
+      void'(payload_order[channel].pop_front());
+      beat_key[channel] = key;
+      beat_position[channel] = 0;
+    end else begin
+      if (beat_position[channel] < 0 || beat_position[channel] == 3) begin
+        fail($sformatf("%s: %s beat without sof in cycle %0d", trial_label, port, cycle));
+        return;
+      end
+      key = beat_key[channel];
+      position = beat_position[channel] + 1;
+      if (payload_beat(data, position) != payload_beat(sent_payload[key][512*position +: 512], position)) begin
+        for (int other = 0; other < 4; other++) begin
+          if (payload_beat(data, other) == payload_beat(sent_payload[key][512*other +: 512], other)) begin
+            found = other;
+          end
+        end
+        if (found >= 0) begin
+          fail($sformatf("%s: %s delivered beat %0d of %s in place of beat %0d in cycle %0d", trial_label, port,
+                         found, flit_name(key), position, cycle));
+        end else begin
+          fail($sformatf("%s: %s delivered a beat that is no beat of %s in place of beat %0d in cycle %0d",
+                         trial_label, port, flit_name(key), position, cycle));
+        end
+        beat_position[channel] = -1;
+        return;
+      end
+      if (key / 65536 < up_epoch) begin
+        fail($sformatf("%s: %s delivered beat %0d of %s in cycle %0d, after link-up %0d", trial_label, port, position,
+                       flit_name(key), cycle, up_epoch));
+      end
+      beat_position[channel] = position;
+    end
+
+    if (key == traced_key) begin
+      if (traced_beats == 0) begin
+        traced_first = cycle;
+      end
+      traced_beats++;
+      traced_last = cycle;
+    end
+  endfunction
+
+  // with phy_tx_hold low, phy_tx_valid is high in whole slots from the first flit of a link-up until the design
+  // sees the link go down, and only a run under way when phy_link_up falls may end inside a slot
+  function automatic void watch_slots();
+    if (phy_link_up !== 1'b1) begin
+      first_slot_due = 1'b1;
+    end
+    if (phy_tx_valid === 1'b1) begin
+      if (run_start < 0) begin
+        run_start = cycle;
+      end
+      if (first_slot_due && run_start > down_from && cycle - run_start < 4) begin
+        first_slot[512*(cycle - run_start) +: 512] = phy_tx_data;
+        if (cycle - run_start == 3) begin
+          first_slot_due = 1'b0;
+          check_first_slot();
+        end
+      end
+      return;
+    end
+    if (run_start >= 0 && down_from < run_start && (cycle - run_start) % 4 != 0) begin
+      fail($sformatf("%s: phy_tx_valid high for %0d cycles from cycle %0d, not whole slots", trial_label,
+                     cycle - run_start, run_start));
+    end
+    run_start = -1;
+  endfunction
+
+  // the sequence number and last ACK start again at each link-up
+  function automatic void check_first_slot();
+    int flit_type = int'(first_slot[1:0]);
+    int command = int'(first_slot[3:2]);
+    int number = int'(first_slot[15:6]);
+    bit fresh = flit_type == NOP ? command == ACK && number == 1023 : command == SEQ && number == 0;
+    if (crc_status(first_slot, 1'b0) != 2'b11) begin
+      fail($sformatf("%s: first flit after the link-down, from cycle %0d, has a bad CRC", trial_label, run_start));
+    end else if (!fresh) begin
+      fail($sformatf("%s: first flit after the link-down, from cycle %0d, has header %04h, %s", trial_label,
+                     run_start, first_slot[15:0], "expected SEQ 0 or a NOP with ACK 1023"));
+    end
+  endfunction
+
+  // flits taken before a link-down can be lost with it, so the next flit sent may be a later one
+  function automatic int offered_from(int channel, int first, flit_t flit);
+    for (int index = first; index < tx_flits[channel].size(); index++) begin
+      if (same_payload(flit, tx_flits[channel][index], 1'b0)) begin
+        return index;
+      end
+    end
+    return first;
+  endfunction
+
   function automatic void take_flit(longint slot_start, flit_t flit);
     longint decision = slot_start - 4;
     int flit_type = int'(flit[1:0]);
@@ -355,6 +555,9 @@ module cxl_edge_tb;
       dut_next = (dut_next + 1) & 1023;
       if (flit_type == IO || flit_type == CM) begin
         channel = flit_type - 1;
+        if (tx_gaps) begin
+          tx_sent[channel] = offered_from(channel, tx_sent[channel], flit);
+        end
         if (tx_sent[channel] >= tx_flits[channel].size()) begin
           fail($sformatf("channel %0d flit sent that was never offered", channel));
         end else if (!same_payload(flit, tx_flits[channel][tx_sent[channel]], 1'b0)) begin
@@ -384,6 +587,9 @@ module cxl_edge_tb;
     partner.receive(flit, corrupt, accepted, accepted_number);
     if (accepted && (flit_type == IO || flit_type == CM)) begin
       channel = flit_type - 1;
+      if (tx_gaps) begin
+        partner_taken[channel] = offered_from(channel, partner_taken[channel], flit);
+      end
       if (partner_taken[channel] >= tx_sent[channel]
           || !same_payload(flit, tx_flits[channel][partner_taken[channel]], 1'b0)) begin
         fail($sformatf("partner accepted channel %0d flit %0d out of order or changed", channel,
@@ -408,10 +614,15 @@ module cxl_edge_tb;
     int flit_type;
     int command;
     int carried;
+    int key;
     flit_t content = partner_want == NOP ? '0 : tagged_flit();
     partner_flit = partner.next_flit(partner_want, content, kind, number, flit_type);
     if (kind == cxl_link_partner::SLOT_PAYLOAD) begin
       rx_expect[flit_type - 1].push_back(partner_flit);
+      key = 65536 * int'(partner_flit[16 +: 16]) + int'(partner_flit[32 +: 16]);
+      sent_payload[key] = partner_flit;
+      payload_order[flit_type - 1].push_back(key);
+      payloads_sent++;
     end
     partner_beat = 0;
     command = int'(partner_flit[3:2]);
@@ -432,7 +643,8 @@ module cxl_edge_tb;
     if (monitor_up) begin
       partner.tick();
     end
-    if (partner_beat < 0 && monitor_up && cycle >= partner_from && (partner_auto || cycle == partner_at)) begin
+    if (partner_beat < 0 && (monitor_up || shot_anytime) && cycle >= partner_from
+        && (partner_auto || cycle == partner_at)) begin
       partner_send();
     end
     if (partner_beat >= 0) begin
@@ -1301,6 +1513,237 @@ module cxl_edge_tb;
     end
   endtask
 
+  // phy_link_up low in cycles from to from + length - 1
+  task automatic drop_link(input longint from, input int length);
+    do begin
+      @(negedge lclk);
+    end while (cycle < from - 1);
+    if (cycle != from - 1) begin
+      fail($sformatf("%s: link-down for cycle %0d placed in cycle %0d", trial_label, from, cycle + 1));
+    end
+    phy_link_up = 1'b0;
+    repeat (length) @(negedge lclk);
+    link_rise();
+  endtask
+
+  task automatic relink(input string label);
+    for (int count = 0; !monitor_up; count++) begin
+      if (count == 400) begin
+        fail($sformatf("%s: no flit after phy_link_up", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    partner_auto = 1'b1;
+    for (int count = 0; !(partner.state[0] == VLSM_ACTIVE && partner.state[1] == VLSM_ACTIVE); count++) begin
+      if (count == 600) begin
+        fail($sformatf("%s: partner vLSMs did not reach Active", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    quiesce();
+  endtask
+
+  // io flits of the new link-up, every one of which must arrive. Flits of earlier link-ups still awaited were
+  // lost with them.
+  task automatic fresh_flits(input string label, input int count);
+    int first = payloads_sent;
+    partner_want = IO;
+    partner_auto = 1'b1;
+    for (int cycles = 0; payloads_sent - first < count; cycles++) begin
+      if (cycles == 400) begin
+        fail($sformatf("%s: partner sent no io flits", label));
+        break;
+      end
+      @(posedge lclk);
+    end
+    partner_want = NOP;
+    quiesce();
+    for (int channel = 0; channel < 2; channel++) begin
+      foreach (payload_order[channel][index]) begin
+        if (payload_order[channel][index] / 65536 == link_epoch) begin
+          fail($sformatf("%s: %s never delivered", label, flit_name(payload_order[channel][index])));
+        end
+      end
+      payload_order[channel].delete();
+    end
+  endtask
+
+  // the partner streams io flits up to the wrap of its numbering and begins the next one, with explicit SEQ 0,
+  // so that the design would take it as the first flit of a link-up. phy_link_up drops for length cycles from
+  // offset cycles after the cycle with that beat 0, and the PHY delivers the other three beats in the next cycles.
+  task automatic mid_flit_trial(input int offset, input int length);
+    string label = $sformatf("mid-flit link-down, offset %0d, %0d cycles", offset, length);
+    longint start;
+    trial_label = label;
+
+    partner_want = IO;
+    partner_auto = 1'b1;
+    for (int count = 0; partner.next_seq != 0; count++) begin
+      if (count == 6000) begin
+        fail($sformatf("%s: partner did not wrap", label));
+        return;
+      end
+      @(posedge lclk);
+    end
+    partner_auto = 1'b0;
+    wait_cycles(40);
+
+    // beat 0 is seen in cycle start + 1
+    start = cycle + 8;
+    banned_start = start + 1;
+    first_epoch = link_epoch + 1;
+    first_pending = 1'b1;
+    shot_anytime = 1'b1;
+    fork
+      begin
+        partner_shot(start);
+        banned_key = 65536 * int'(shot_flit[16 +: 16]) + int'(shot_flit[32 +: 16]);
+      end
+      drop_link(start + 1 + offset, length);
+    join
+    shot_anytime = 1'b0;
+    partner_want = NOP;
+    if (shot_flit[1:0] != 2'(IO) || shot_flit[3:2] != 2'(SEQ) || shot_flit[15:6] != 10'd0) begin
+      fail($sformatf("%s: partner flit header %04h, expected an io flit with SEQ 0", label, shot_flit[15:0]));
+    end
+
+    relink(label);
+    fresh_flits(label, 8);
+    if (first_pending) begin
+      fail($sformatf("%s: no flit delivered after the link-down", label));
+    end
+    banned_key = -1;
+    first_pending = 1'b0;
+  endtask
+
+  task automatic run_link_down_mid_flit();
+    int offsets [9] = '{0, -1, 1, 2, 3, 0, 1, 2, 3};
+    int lengths [9] = '{2, 2, 2, 2, 2, 1, 1, 1, 1};
+    beats_checked = 1'b1;
+    bring_up();
+    foreach (offsets[index]) begin
+      mid_flit_trial(offsets[index], lengths[index]);
+      if (errors != 0) begin
+        return;
+      end
+    end
+    check_status("at the end", VLSM_ACTIVE, VLSM_ACTIVE, 1'b0);
+  endtask
+
+  // a single io flit on its way to ll_io_rx, which is ready, when phy_link_up drops for length cycles from offset
+  // cycles after the cycle in which its beat 0 is delivered without a link-down
+  task automatic egress_trial(input int offset, input int length, input int lag);
+    string label = $sformatf("egress link-down, offset %0d, %0d cycles", offset, length);
+    longint start = cycle + 8;
+    trial_label = label;
+    traced_beats = 0;
+    partner_want = IO;
+    fork
+      begin
+        partner_shot(start);
+        traced_key = 65536 * int'(shot_flit[16 +: 16]) + int'(shot_flit[32 +: 16]);
+      end
+      drop_link(start + lag + offset, length);
+    join
+    partner_want = NOP;
+    if (shot_flit[1:0] != 2'(IO)) begin
+      fail($sformatf("%s: partner flit header %04h, expected an io flit", label, shot_flit[15:0]));
+    end
+
+    relink(label);
+    if (traced_beats == 0) begin
+      $display("INFO %s: no beat of the flit delivered", label);
+    end else begin
+      $display("INFO %s: beats 0 to %0d of the flit delivered in cycles %0d to %0d", label, traced_beats - 1,
+               traced_first, traced_last);
+    end
+    fresh_flits(label, 4);
+    traced_key = -1;
+  endtask
+
+  task automatic run_link_down_egress();
+    int lag;
+    longint start;
+    beats_checked = 1'b1;
+    bring_up();
+
+    // from the partner's beat 0 to its delivery on ll_io_rx
+    trial_label = "egress lag";
+    traced_beats = 0;
+    partner_want = IO;
+    start = cycle + 8;
+    partner_shot(start);
+    partner_want = NOP;
+    traced_key = 65536 * int'(shot_flit[16 +: 16]) + int'(shot_flit[32 +: 16]);
+    quiesce();
+    lag = int'(traced_first - start);
+    $display("INFO egress lag from the partner's beat 0 to ll_io_rx: %0d cycles", lag);
+    if (traced_beats != 4 || lag < 5 || lag > 60) begin
+      fail($sformatf("egress lag: %0d beats delivered, the first %0d cycles after the partner's", traced_beats, lag));
+      return;
+    end
+
+    // from the cycle after the partner's beat 3 on. Two-cycle link-downs come first, because a one-cycle
+    // link-down also disturbs the transmit slots, which the monitor reports first.
+    for (int length = 2; length >= 1; length--) begin
+      for (int offset = 5 - lag; offset <= 3; offset++) begin
+        egress_trial(offset, length, lag);
+        if (errors != 0) begin
+          return;
+        end
+      end
+    end
+    check_status("at the end", VLSM_ACTIVE, VLSM_ACTIVE, 1'b0);
+  endtask
+
+  // both link layers stream flits while phy_link_up drops for length cycles from the given cycle of a slot
+  task automatic transmit_trial(input int phase, input int length);
+    string label = $sformatf("transmit link-down, slot phase %0d, %0d cycles", phase, length);
+    longint from;
+    trial_label = label;
+    tx_from = '{0, 0};
+    tx_waiting = '{12, 12};
+    wait_cycles(24);
+    from = cycle + 4;
+    while ((from - slot_base) % 4 != phase) begin
+      from++;
+    end
+    drop_link(from, length);
+    tx_waiting = '{0, 0};
+    relink(label);
+
+    // what is offered in the new link-up goes out
+    tx_waiting = '{4, 4};
+    quiesce();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (tx_sent[channel] != tx_flits[channel].size() || partner_taken[channel] != tx_flits[channel].size()) begin
+        fail($sformatf("%s: channel %0d sent %0d and the partner took %0d of %0d flits", label, channel,
+                       tx_sent[channel], partner_taken[channel], tx_flits[channel].size()));
+      end
+    end
+  endtask
+
+  task automatic run_link_down_transmit();
+    slots_checked = 1'b1;
+    tx_gaps = 1'b1;
+    bring_up();
+    for (int length = 1; length <= 2; length++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        transmit_trial(phase, length);
+        if (errors != 0) begin
+          return;
+        end
+      end
+    end
+    if (partner.seq_errors != 0 || partner.crc_errors != 0) begin
+      fail($sformatf("partner counted %0d sequence and %0d CRC errors, expected 0", partner.seq_errors,
+                     partner.crc_errors));
+    end
+    check_status("at the end", VLSM_ACTIVE, VLSM_ACTIVE, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     fork
@@ -1317,6 +1760,9 @@ module cxl_edge_tb;
       "status_request_held": run_status_request_held();
       "nak_on_number": run_nak_on_number();
       "short_link_down": run_short_link_down();
+      "link_down_mid_flit": run_link_down_mid_flit();
+      "link_down_egress": run_link_down_egress();
+      "link_down_transmit": run_link_down_transmit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO run %s: %0d cycles, %0d new flits, %0d lost on the wire, partner %0d sequence errors",
