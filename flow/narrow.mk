@@ -1,6 +1,6 @@
 # cxl_arbmux_narrow: release 1.1's RTL on the narrow outline (floorplan document, section Narrow derivative)
 FLOW_DIR          = build/narrow/flow
-FLOW_THREADS      = 7
+FLOW_THREADS      = 14
 FLOW_DESIGN_JSON  = build/eco/design.json
 FLOW_SYNTH_CONFIG = eco/config.mk
 

@@ -17,27 +17,23 @@ set dbu [$block getDbUnitsPerMicron]
 # afterwards. The pins far from every early net then come late, the rxclk
 # write clocks at 356 to 384 ps and two lclk read clocks of the elastic buffer
 # 55 ps after their plan (cts21_1). Here each rxclk pin, and each lclk pin more
-# than 25 ps late, moves to the net of its tree, pad nets included, whose loads
-# with the stage behind the buffer put the pin closest to 40 ps ahead of the
-# mean register arrival at SS. The stage
-# (BUFx4, wire and SRAM pin) is taken as the larger of 45 ps plus 0.82 ps per
-# um and 40 ps plus 1 ps per um, which fits the stages measured from 28 to
-# 133 um within 14 ps (cts21_3). The buffer is placed beside the net's driver.
+# than 25 ps late, moves to the net of its tree, pad nets included, from which
+# a chain of BUFx4 puts the pin closest to 40 ps ahead of the mean register
+# arrival at SS.
 #
-# An lclk pin moved this way is aimed earlier by 0.25 ps per um of its stage.
-# The rule rests on the lclk register arrivals read on 5_2_route.odb with
-# 5_2_route.spef (215 to 246 ps, runs narrow21_1 and narrow21_2), which the
-# final database does not confirm (mean 299.3 ps): there the three long
-# read-clock stages come 88 to 102 ps ahead of the mean and the lclk skew at
-# the lead is 91.7 ps at SS, over the limit (run narrow21_2, a row in
-# signoff/pending). The rxclk pins keep the 40 ps lead.
+# A single buffer driving 110 to 133 um of wire came 15 to 51 ps off the
+# placement estimate after global routing, earlier or later (narrow21_1,
+# narrow21_2), and the final database of narrow21_2 kept the offsets, which
+# left the lclk skew at the lead over the limit. The chain therefore has one
+# buffer for every 30 um of the path, placed evenly from the net's driver to
+# the pin, and more buffers near the pin where the pin would still be early.
+# Its delay is then mostly cell delay, so the estimate depends little on the
+# wire. The count is set on the placement estimate after legalisation, in up
+# to three rounds.
 set lead 40e-12
-proc aim_lead {clock distance} {
-    return [expr {$clock eq "lclk" ? 0.25e-12 * $distance : 0.0}]
-}
-proc stage_delay {distance} {
-    return [expr {max(45.0 + 0.82 * $distance, 40.0 + $distance) * 1e-12}]
-}
+set segment_reach 30.0
+set stage_limit 16
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 proc tree_registers {root} {
     set registers {}
@@ -54,7 +50,15 @@ proc mean_latency {clock registers} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# ungated nets of the rxclk tree, each with its driver and one load
+proc pin_latency {clock pin} {
+    return [dict get [sink_latencies $clock [list $pin]] slow $pin]
+}
+
+proc is_stage_buffer {inst} {
+    return [regexp {^sram_clock_(buffer|delay)_} [$inst getName]]
+}
+
+# ungated nets of the tree, each with its driver and one load
 proc candidate_nets {root} {
     set block [ord::get_db_block]
     set found {}
@@ -71,7 +75,7 @@ proc candidate_nets {root} {
             if {$load eq ""} {
                 set load [$iterm getName]
             }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match sram_clock_buffer_* [$inst getName]]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![is_stage_buffer $inst]
                 && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
@@ -83,15 +87,52 @@ proc candidate_nets {root} {
     return $found
 }
 
-# lclk pins already within 25 ps of the plan keep their net, because a buffer on
-# the lclk root or trunk slows the whole register tree (cts21_3)
+proc box_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a buffer between the pin and its driver
+proc add_stage {pin name x y} {
+    global buffer_master
+    set block [ord::get_db_block]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    set inner [odb::dbNet_create $block ${name}_in]
+    $inner setSigType [$net getSigType]
+    $driver disconnect
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Stage delays at SS on the placement estimate (cts21_6): a BUFx4 driving the
+# next one 23 to 28 um away takes about 34 ps, the last one, driving the SRAM
+# pin, 45 ps plus 0.82 ps per um.
+proc chain_delay {distance segments count} {
+    set length [expr {$distance / $segments}]
+    return [expr {(($segments - 1) * (22.0 + 0.5 * $length) + ($count - $segments) * 22.0
+        + 45.0 + 0.82 * $length) * 1e-12}]
+}
+set extra_delay 25e-12
+# The rxclk root, driven by the controller's OR2x2, and the BUFx2 pad chain
+# behind it lie in front of every rxclk register, so an rxclk chain hangs on a
+# pad net rather than the root, and no more than two on one net.
+set moved {}
+set hung {}
 estimate_parasitics -placement
 foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
     set target [expr {[mean_latency $clock [tree_registers $root]] - $lead}]
     set candidates {}
     foreach candidate [candidate_nets $root] {
         lassign $candidate net load box
-        lappend candidates [list $net [dict get [sink_latencies $clock [list $load]] slow $load] $box]
+        if {$clock eq "rxclk" && [$net getName] eq $root} {
+            continue
+        }
+        lappend candidates [list $net [pin_latency $clock $load] $box]
     }
     foreach inst [$block getInsts] {
         if {![string match sram_clock_buffer_* [$inst getName]]} {
@@ -106,34 +147,101 @@ foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
         if {$pin eq "" || ([[$pin getMTerm] getName] eq "wclk") != ($clock eq "rxclk")} {
             continue
         }
-        set arrival [dict get [sink_latencies $clock [list [$pin getName]]] slow [$pin getName]]
+        set arrival [pin_latency $clock [$pin getName]]
         if {$clock eq "lclk" && $arrival - $target <= 25e-12} {
             continue
         }
-        set pin_box [$pin getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        lassign [box_center [$pin getBBox]] x y
         set best ""
         foreach candidate $candidates {
             lassign $candidate net latency box
-            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-            set aim [expr {$target - [aim_lead $clock $distance]}]
-            set miss [expr {abs($latency + [stage_delay $distance] - $aim)}]
-            if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss $net $latency $distance $box $aim]
+            if {$clock eq "rxclk" && [dict exists $hung [$net getName]] && [dict get $hung [$net getName]] >= 2} {
+                continue
+            }
+            lassign [box_center $box] net_x net_y
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            set segments [expr {max(1, int(ceil($distance / $segment_reach)))}]
+            for {set count $segments} {$count <= $stage_limit} {incr count} {
+                set miss [expr {abs($latency + [chain_delay $distance $segments $count] - $target)}]
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss $net $latency $distance $box $segments $count]
+                }
             }
         }
-        lassign $best miss net latency distance box aim
+        lassign $best miss net latency distance box segments count
         if {$clock eq "lclk" && $miss >= $arrival - $target} {
             continue
         }
+
+        # the first buffer beside the driver, the others along the path
+        dict incr hung [$net getName]
         set input [$inst findITerm A]
         $input disconnect
         $input connect $net
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        puts [format "sram_clocks: %s at %.1f ps on %s through %s, loads at %.1f ps, %.1f um away, aiming at %.1f ps" \
-            [$pin getName] [expr {$arrival * 1e12}] [$net getName] [$inst getName] [expr {$latency * 1e12}] \
-            $distance [expr {$aim * 1e12}]]
+        lassign [box_center $box] start_x start_y
+        $inst setLocation $start_x $start_y
+        set name [$inst getName]
+        regsub {^sram_clock_buffer_} $name {} index
+        set chain {}
+        for {set stage 1} {$stage < $count} {incr stage} {
+            set fraction [expr {double(min($stage, $segments - 1)) / $segments}]
+            set stage_x [expr {int($start_x + ($x - $start_x) * $fraction)}]
+            set stage_y [expr {int($start_y + ($y - $start_y) * $fraction)}]
+            lappend chain [[add_stage $pin sram_clock_delay_${index}_$stage $stage_x $stage_y] getName]
+        }
+        set end_fraction [expr {double($segments - 1) / $segments}]
+        dict set moved [$pin getName] [dict create clock $clock root $root net_latency $latency count $count \
+            segments $segments chain $chain next $count \
+            end_x [expr {int($start_x + ($x - $start_x) * $end_fraction)}] \
+            end_y [expr {int($start_y + ($y - $start_y) * $end_fraction)}] index $index]
+        puts [format "sram_clocks: %s at %.1f ps on %s through %s and %d more, loads at %.1f ps, %.1f um away, aiming at %.1f ps" \
+            [$pin getName] [expr {$arrival * 1e12}] [$net getName] $name [expr {$count - 1}] \
+            [expr {$latency * 1e12}] $distance [expr {$target * 1e12}]]
+    }
+}
+
+# count of each chain on the legalised placement
+for {set round 0} {$round < 3} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set targets {}
+    foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
+        dict set targets $clock [expr {[mean_latency $clock [tree_registers $root]] - $lead}]
+    }
+    set changed 0
+    dict for {pin_name entry} $moved {
+        set clock [dict get $entry clock]
+        set arrival [pin_latency $clock $pin_name]
+        set error [expr {$arrival - [dict get $targets $clock]}]
+        set steps [expr {int(round(-$error / $extra_delay))}]
+        set extra [expr {[dict get $entry count] - [dict get $entry segments]}]
+        set steps [expr {max($steps, -$extra)}]
+        puts [format "sram_clocks: round %d: %s at %.1f ps, %+.1f ps from its aim, %d stages, %+d" $round \
+            $pin_name [expr {$arrival * 1e12}] [expr {$error * 1e12}] [dict get $entry count] $steps]
+        if {$steps == 0} {
+            continue
+        }
+        set pin [$block findITerm $pin_name]
+        if {$steps > 0} {
+            for {set step 0} {$step < $steps} {incr step} {
+                set stage [dict get $entry next]
+                dict lappend entry chain [[add_stage $pin sram_clock_delay_[dict get $entry index]_$stage \
+                    [dict get $entry end_x] [dict get $entry end_y]] getName]
+                dict set entry next [expr {$stage + 1}]
+            }
+        } else {
+            for {set step 0} {$step < -$steps} {incr step} {
+                set last [lindex [dict get $entry chain] end]
+                remove_buffers $last
+                dict set entry chain [lrange [dict get $entry chain] 0 end-1]
+            }
+        }
+        dict set entry count [expr {[dict get $entry count] + $steps}]
+        dict set moved $pin_name $entry
+        set changed 1
+    }
+    if {!$changed} {
+        break
     }
 }
 
@@ -162,7 +270,9 @@ for {set round 0} {$round < 4} {incr round} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-foreach line [report_tree rxclk rxclk_root] {
-    puts "sram_clocks: $line"
+foreach {clock root} {lclk lclk_root rxclk rxclk_root} {
+    foreach line [report_tree $clock $root] {
+        puts "sram_clocks: $line"
+    }
 }
 write_db $::env(FLOW_DIR)/4_2_balance.odb
