@@ -894,6 +894,12 @@ Not covered
   cache/mem flits are sent) and with ``phy_tx_hold`` high.
 - A flit cut off on the PHY by a link-down. The partner of every run finishes
   the flit it is sending.
+- Gray coding of the elastic buffer's pointers, which the sign-off's crossing
+  check does not judge. No assertion checks that one bit changes per step.
+- The payload index that the edge bench writes into each partner flit. Its
+  ``partner_send`` calls ``tagged_flit`` in a conditional expression, which
+  Verilator evaluates for NOP slots too, so the indices skip values. The
+  link-down cases count the payload flits actually sent instead.
 - A replay-timer expiry in a decision cycle with an ALMP pending or with
   ``phy_tx_hold`` high. ``timer_decision`` covers the expiry with a new flit
   due in that slot.
