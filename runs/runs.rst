@@ -497,3 +497,11 @@ routing.
      -
      -
      -
+   * - :doc:`cts21_6`
+     - SRAM hookup through BUFx4 chains (58c426f) on ``narrow21_2``'s placed database, judged at the global route: far lclk read clocks 34 to 48 ps ahead of the mean, lclk skew at the lead 60.8 ps, rxclk registers up to 354.9 ps
+     - -9.2 ps (global route)
+     - -120.6 ps
+     - +1.0 ps
+     -
+     -
+     -

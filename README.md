@@ -219,7 +219,7 @@ groups green, clock cells red.
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
 
-## Release 2.0 (commit ce1de9f, cxl_arbmux_narrow, signed off, replaced by release 2.1)
+## Release 2.0 (commit ce1de9f, cxl_arbmux_narrow, not signed off in one run, replaced by release 2.1)
 
 `cxl_arbmux_narrow` is release 1.1's RTL on an outline 80% as wide as
 release 1.0's, for a processor that carries twelve of these ports side by
@@ -244,7 +244,7 @@ flow's ECO at commit 3bba087, then `make narrow-signoff` at commit ce1de9f,
 `runs/narrow20_3.rst`); release 1.0's from `signoff_5` (commit fc10d22)
 and, for the clock trees and SLVT share, `signoff_4` (commit 8a712dd).
 
-| Figure | Release 1.0 (run; `signoff_5` is commit fc10d22, `signoff_4` commit 8a712dd) | Release 2.0 (`narrow20_3`, commit ce1de9f) | Status |
+| Figure | Release 1.0 (run; `signoff_5` is commit fc10d22, `signoff_4` commit 8a712dd) | Release 2.0 (`narrow20_3`, commit ce1de9f) | Status in `narrow20_3` |
 |---|---|---|---|
 | Die width | 294.84 um (`signoff_5`) | 235.764 um, limit 235.9 um | closed: floorplan check |
 | Die area | 44,102 um2 (`signoff_5`) | 35,266 um2, goal at most 35,282 | closed: goal passes |
@@ -268,8 +268,8 @@ and, for the clock trees and SLVT share, `signoff_4` (commit 8a712dd).
 | Throughput and latency | 64 GB/s each way, 4 and 5 cycles (`signoff_5`) | the same | closed |
 | DRC, LVS, routing | clean (`signoff_5`) | clean | closed |
 
-Closed: the whole sign-off (SIGNOFF PASS in func, shift and capture at SS,
-TT and FF), the outline (width, height, area), the floorplan and spare-cell
+Passed in `narrow20_3`: the whole sign-off (SIGNOFF PASS in func, shift and
+capture at SS, TT and FF), the outline (width, height, area), the floorplan and spare-cell
 checks and their wider copy, equivalence with the fresh synthesis, the bench
 and gate simulation, the clock trees (`make check-clock-tree`), the scan
 shift simulation, the clock-controller simulations on the RTL and on the
@@ -278,8 +278,10 @@ netlist with the routed SDF at SS and FF, the SDC read-back, the views check
 and LVS, each own check with its failing copy. Hold at FF is +5.0 ps,
 thicker than release 1.0's +2.0 ps.
 
-Open: the run was made in two steps, through the flow's ECO at commit 3bba087
-and from there at commit ce1de9f, whose stage keys kept every earlier stage.
+Open: release 2.0 has no sign-off from one run. `narrow20_3` was made in two
+steps, through the flow's ECO at commit 3bba087 and from there at commit
+ce1de9f, whose stage keys kept every earlier stage, and `flow/port_nets.py`,
+an input of the last ECO stage, has changed since.
 Release 2.0's RTL has the three faults that release 2.1 repairs, and its
 clock-tree check did not judge the SRAM clock pins.
 
