@@ -778,25 +778,30 @@ net of the lclk and rxclk trees, so the balance stage, which takes a net more
 than 60 um away only when none is nearer, left the far rxclk write clocks at
 up to 384 ps and two lclk read clocks 55 ps after their plan (run
 ``cts21_1``). ``flow/sram_clocks.tcl`` therefore runs after the balance
-stage. Each rxclk pin, and each lclk pin more than 25 ps late, moves to the
-net of its tree, the rxclk pad nets included, whose loads with the stage
-behind the buffer put the pin closest to its plan, 40 ps ahead of the mean
-register arrival at SS. The pad chain at the rxclk root serves the far write
-clocks as a delay line. The stage of a ``BUFx4`` with its wire and SRAM pin
-is taken as the larger of 45 ps plus 0.82 ps per um and 40 ps plus 1 ps per
-um, which fits the stages measured from 28 to 133 um within 14 ps (run
-``cts21_3``). A moved lclk pin is aimed 0.25 ps per um of its stage earlier
-than that plan. This rule rests on the lclk figures of ``5_2_route.spef``
-(registers 215 to 246 ps), which the final database does not confirm: there
-the registers lie at 299.3 ps mean, and the three long read-clock stages
-come 88 to 102 ps ahead of it, so the lclk skew at the lead is 91.7 ps at SS,
-over the limit (run ``narrow21_2``). The stage model is still fitted to the
-placement's estimate, against which the global-route parasitics make a long
-stage about 45 ps faster. The moved rxclk pins keep the 40 ps lead. The buffers on the pad nets slow the chain by about 25 ps, so
-the last pad is taken off while the rxclk mean of ``scan_clk`` at SS runs more
-than 15 ps past the lclk tree's. With the placement's estimate the hookup without the
-earlier aim put every SRAM pin within the skew limit at its planned lead,
-lclk 58.2 ps and rxclk 40.3 ps (run ``cts21_4``).
+stage. Each rxclk pin, and each lclk pin more than 25 ps late, is driven from
+a net of its tree through a chain of ``BUFx4`` cells. The chain has one
+buffer for every 30 um of the path, placed evenly from the net's driver
+towards the pin, and extra buffers near the pin. The net and the number of
+buffers are those that put the pin closest to its plan, 40 ps ahead of the
+mean register arrival at SS, with a stage taken as 22 ps plus 0.5 ps per um
+between buffers and 45 ps plus 0.82 ps per um for the last buffer, which
+drives the SRAM pin (run ``cts21_6``). After legalisation each moved pin is
+measured on the placement's estimate, and its chain gains or loses extra
+buffers, 25 ps each, in up to three rounds. An rxclk chain hangs on a pad net
+rather than on the root, which the controller's OR2x2 drives, and no more
+than two hang on one net.
+
+Short stages keep the placement's estimate after routing. A single buffer
+driving 110 to 133 um of wire did not: it came 15 to 51 ps off the estimate
+after global routing, and the final database of run ``narrow21_2`` put the
+three far read clocks 88 to 102 ps ahead of the register mean, an lclk skew
+at the lead of 91.7 ps at SS. With the chains the same placed database gives
+34 to 48 ps ahead of the mean and 60.8 ps after global routing (run
+``cts21_6``).
+
+The buffers on the pad nets slow the pad chain, so the last pad is taken off
+while the rxclk mean of ``scan_clk`` at SS runs more than 15 ps past the lclk
+tree's.
 
 Spare cells
 ~~~~~~~~~~~
