@@ -505,3 +505,11 @@ routing.
      -
      -
      -
+   * - :doc:`bench21_2`
+     - function checks of release 2.1 with the link-down repair: edge bench 8 of 8, the three link-down cases failing without the repair, bench 18 of 18, mutants 29 of 30 (control 20 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
