@@ -513,3 +513,11 @@ routing.
      -
      -
      -
+   * - :doc:`narrow21_3`
+     - release run of release 2.1 with the link-down repair and the SRAM chain hookup from a clean checkout of 58c426f; stopped in the last ECO stage when the session landed; lclk skew at the SRAM lead 57.6 ps after the flow's ECO stage
+     - +3.4 ps (5_3_eco)
+     - 0.0 ps
+     - +5.1 ps (5_3_eco)
+     - 0
+     - 0 markers
+     - 63,925 cells, utilization 69.6%

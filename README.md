@@ -17,10 +17,9 @@ of commit eb0e82d. Clock cells are red, the hand-built lclk taps and leaf
 buffers and the clock-port buffers among them.
 
 **Status: release 1.0 is signed off. Release 1.1 is open on one tool item.
-Release 2.0 is signed off but carries three functional faults, which release
-2.1 repairs. Release 2.1 passes its function checks on the RTL. Its layout reached a
-final database, on which the own clock-tree check fails on the SRAM clock
-pins, and its sign-off is open.** For
+Release 2.0 has no sign-off from one run and carries functional faults,
+which release 2.1 repairs. Release 2.1 passes its function checks on the RTL;
+its layout and sign-off are open.** For
 release 1.0, one `make signoff` on commit 8a712dd (run
 `signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
 capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
@@ -39,10 +38,10 @@ them, and the one open item is the equivalence check's, whose proof leaves
 for it. `signoff/pending` holds no row of release 1.0. The RTL of release
 1.0 is frozen as of commit 0fdf3a9. Release 2.0, the narrow derivative
 `cxl_arbmux_narrow` at commit ce1de9f, gave SIGNOFF PASS in run `narrow20_3`,
-which was made in two steps, and its RTL has the three faults that release
-2.1 repairs (section Release 2.1). Release 2.1 is not signed off: its one
-`make narrow-signoff` from a clean checkout (run `narrow21_1`) did not reach
-the sign-off within the session that started it.
+which was made in two steps, so it is not signed off, and its RTL has the
+faults that release 2.1 repairs (section Release 2.1). Release 2.1 is not
+signed off: no `make narrow-signoff` from a clean checkout of its RTL has yet
+reached a verdict.
 
 ![release 1.1 layout](runs/layout_eco.png)
 
@@ -154,67 +153,71 @@ makes the replay timer expire in a flit-decision cycle, or matches a status in
 the cycle in which a replay ends; the surviving mutant of release 1.0
 survives again (`bench11_1`).
 
-## Release 2.1 (cxl_arbmux_narrow with three RTL repairs, sign-off open)
+## Release 2.1 (cxl_arbmux_narrow with RTL repairs, sign-off open)
 
-Release 2.1 is the narrow derivative of release 2.0 with three functional
-faults of its RTL repaired in `eco/rtl21.patch`, which make applies after
-`eco/rtl.patch` to the copy in `build/eco/src`. Each repair has a case in the
-edge bench that fails on release 2.0's RTL (`make edge-bench-v20-fail`) and
-passes on release 2.1's (run `bench21_1`).
+Release 2.1 is the narrow derivative of release 2.0 with functional faults of
+its RTL repaired in `eco/rtl21.patch` and `eco/rtl21_link_down.patch`, which
+make applies in that order after `eco/rtl.patch` to the copy in
+`build/eco/src`. Each repair has a case in the edge bench that fails without
+it: `make edge-bench-v20-fail` runs the bench on release 2.0's RTL, and `make
+edge-bench-v21-fail` on release 2.1's without `eco/rtl21_link_down.patch`.
 
-| Fault of release 2.0 | Repair | Edge-bench case |
+| Fault | Repair | Edge-bench case (failure without the repair) |
 |---|---|---|
-| A request received after a status held over a replay was judged against the old state, so a legal request counted as an ALMP error and the handshake hung | While `status_held` is set, a request is judged against the held target with nothing pending (`rtl/vlsm.v`) | `status_request_held` (release 2.0: `ALMP_ERRORS` reads 1, the partner stays in L2 with Reset pending) |
-| A NAK accepted in the cycle in which the naked flit takes its number started no replay | The NAK's window counts the flit numbered in that cycle (`rtl/replay_buffer.v`) | `nak_on_number` (release 2.0: a new flit where the replay was due, a partner sequence error) |
-| Flits written into the elastic buffer before a short link-down were checked as new after the link-up | The read side marks every beat written before the last link-down stale, and the receive check never takes a stale flit as live (`rtl/elastic_buffer.v`, `rtl/rx_flit_check.v`) | `short_link_down` (release 2.0: a flit of the previous link-up delivered after the link-up) |
+| A request received after a status held over a replay was judged against the old state, so a legal request counted as an ALMP error and the handshake hung | While `status_held` is set, a request is judged against the held target with nothing pending (`rtl/vlsm.v`, `eco/rtl21.patch`) | `status_request_held` (`ALMP_ERRORS` reads 1, the partner stays in L2 with Reset pending) |
+| A NAK accepted in the cycle in which the naked flit takes its number started no replay | The NAK's window counts the flit numbered in that cycle (`rtl/replay_buffer.v`, `eco/rtl21.patch`) | `nak_on_number` (a new flit where the replay was due, a partner sequence error) |
+| Flits written into the elastic buffer before a short link-down were checked as new after the link-up | Flits admitted before the last link-down are marked stale, and the receive check never takes a stale flit as live (`rtl/elastic_buffer.v`, `rtl/rx_flit_check.v`, `eco/rtl21.patch`) | `short_link_down` (a flit of the previous link-up delivered after the link-up) |
+| After a link-down of one or two cycles, the flit whose beat 0 the PHY delivered as the link fell was taken as the first flit of the next link-up | The writer publishes a Gray pointer of admitted flits (`write_flit_gray`), noted while `link_up` is low and in the four cycles after it rises; beats in the SRAM-read and read registers are marked stale while `link_up` is low (`rtl/elastic_buffer.v`, `eco/rtl21_link_down.patch`) | `link_down_mid_flit` (the flit begun at the link-down delivered on `ll_io_rx` after it) |
+| After a link-down of one or two cycles, the rest of an accepted flit was delivered in the next link-up with beats left out | The hold buffer is emptied while `link_up` is low (`rtl/rx_flit_check.v`, `eco/rtl21_link_down.patch`) | `link_down_egress` (beat 3 delivered in place of beat 1) |
+| After a link-down of one cycle, a transmit beat of the previous link-up went out outside any slot | The CRC stage is cleared with the builder register (`rtl/flit_builder.v`, `eco/rtl21_link_down.patch`) | `link_down_transmit` (`phy_tx_valid` high for one cycle outside a slot) |
 
-On release 2.1's RTL the patched bench passes 18 of 18, the edge bench 5 of
-5, the mutation check 29 of 30 (control 20 of 20), and the own checks with
-their failing copies pass (run `bench21_1`). The edge bench is described in
+On release 2.1's RTL with both patches the edge bench passes 8 of 8 and the
+three link-down cases fail without `eco/rtl21_link_down.patch` (CI dry run
+`ci34`, commit 4569868). The patched bench passed 18 of 18 and the coverage
+check 3 of 3 and the mutation check 29 of 30 on the same RTL (run `bench21_2`). The edge bench is described in
 the verification document, section "Edge cases". The sign-off's mutation
-check still counts the status-copy gate mutant as surviving, because its
-bench sees only ports, and `make sim-snapshot-hold` kills it (verification
-document, section "Mutation check"). The specification, control, transmit,
+check counts the status-copy gate mutant as surviving, because its bench sees
+only ports, and `make sim-snapshot-hold` kills it (verification document,
+section "Mutation check"). The new Gray crossing is listed in
+`signoff/cxl_arbmux_narrow.toml`. The specification, control, transmit,
 receive and interface documents state the repaired rules.
 
-The clock-tree check (`make check-clock-tree`) now counts every SRAM clock
-pin, in the insertion verdict as measured and in the skew verdict at its
-planned lead of 40 ps ahead of the register mean. On the derivative's
-outline the balance stage left three rxclk write clocks at up to 384 ps and
-two lclk read clocks 55 ps after their plan (run `cts21_1`), so
-`flow/sram_clocks.tcl` hangs the SRAM clock buffers again after it (floorplan
-document, section "SRAM clock pins"). With the placement's wire estimate
-this gives 12 of 12 trees, lclk skew 58.2 ps and rxclk 40.3 ps at SS (run
-`cts21_4`, after three hookups that did not, `cts21_1` to `cts21_3`).
+The clock-tree check (`make check-clock-tree`) counts every SRAM clock pin, in
+the insertion verdict as measured and in the skew verdict at its planned lead
+of 40 ps ahead of the register mean. On the derivative's outline the elastic
+buffer's SRAMs lie up to 134 um from every early tree net, so
+`flow/sram_clocks.tcl` hangs their clock pins again after the balance stage,
+each through a chain of `BUFx4` cells, one for every 30 um of its path
+(floorplan document, section "SRAM clock pins"). A single buffer driving the
+whole path, the hookup of runs `narrow21_1` and `narrow21_2`, came 15 to 51 ps
+off the placement estimate after routing, and left the lclk skew at the lead
+at 91.7 ps at SS on the final database of `narrow21_2`. On that run's placed
+database the chains give an lclk skew at the lead of 60.8 ps after global
+routing (run `cts21_6`).
 
-Open: the sign-off of release 2.1 and its SRAM clock pins. Its one `make
-narrow-signoff` from a clean checkout of commit 4712c2d (run `narrow21_2`)
-reached the final database with 0 router markers, setup +18.4 ps and hold
-+5.4 ps in the flow's view. The sign-off was still running when the session
-ended, so release 2.1 has no SIGNOFF verdict. The checks that had finished
-passed, slack 63 of 63 among them. The own clock-tree check fails on the final
-database: lclk skew 91.7 ps at SS at the planned SRAM lead, 9 of 12 trees.
-`flow/sram_clocks.tcl` aims the three long read-clock stages of the elastic
-buffer early, by a rule that rested on the lclk figures of `5_2_route.spef`,
-and the final parasitics do not bear those out. That item stands in
-`signoff/pending` (`check-clock-tree:cxl_arbmux_narrow:sram-pins`). The
-earlier run `narrow21_1` (commit ce7dfd0) stopped in the flow's ECO stage.
+Open: the layout and sign-off of release 2.1. Its `make narrow-signoff` from
+a clean checkout of commit 58c426f (run `narrow21_3`, 14 flow threads)
+routed the design with 0 router markers, and after the flow's ECO stage the
+flow's report gives setup +3.4 ps and hold +5.1 ps at the extracted wires,
+and with the SRAM pins at their lead an lclk skew of 57.6 ps and an rxclk
+skew of 42.0 ps at SS, the latest sink at 343.9 ps.
+The run was still routing the last ECO stage when the session had to land,
+so it has no final database (`runs/narrow21_3.rst`).
+The session had to land before the sign-off could finish, so release 2.1 has
+no SIGNOFF verdict, and the SRAM clock pins stay in `signoff/pending`
+(`check-clock-tree:cxl_arbmux_narrow:sram-pins`) until the check passes on a
+final database of one release run. The whole run needs about five and a half hours on
+this machine at 14 threads, sign-off included, so it has to start at the
+beginning of a working window.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
-| Patched bench | 18 of 18 | `bench21_1` (working build of a41baea) | closed at RTL |
-| Edge bench, release 2.0's RTL failing the three new cases | 5 of 5 pass; the 3 new cases fail on 2.0 | `bench21_1` (a41baea) | closed at RTL |
-| Mutants, control mutants | 29 of 30 (96.7%), 20 of 20; survivor: status-copy gate, killed by `make sim-snapshot-hold` | `bench21_1` (a41baea) | closed at RTL |
-| Clock trees with SRAM pins, placement estimate | 12 of 12; lclk skew 58.2 ps, rxclk 40.3 ps at SS | `cts21_4` (e39d769), repeated in `narrow21_1` (ce7dfd0) | closed at the clock-tree stage |
-| SRAM clock hookup with the early aim of long lclk stages, placement estimate | three far read clocks 65 to 75 ps ahead of the lclk mean at 4_cts; skew at the lead 64.9 ps worked out from the report | `cts21_5` (4712c2d), repeated in `narrow21_2` | superseded by the final database below |
-| Clock trees with SRAM pins, final database | FAIL: 9 of 12, lclk skew 91.7 ps at SS in func, shift and capture; rxclk 53.8 ps | `narrow21_2` (4712c2d) | open, row in `signoff/pending` |
-| Final database | 0 router markers, 65,283 cells, utilization 69.8%, flow's setup +18.4 ps and hold +5.4 ps | `narrow21_2` (4712c2d) | measured |
-| Sign-off | not finished: 22 checks passed (slack, drc, lvs, equiv, mutants among them), none failed; clocks, sdc, constrained, exceptions, levels, goals, faults and record still running when the session ended | `narrow21_2` (4712c2d) | open |
-
-![release 2.1 final layout](runs/layout_narrow21_final.png)
-
-The final database of run `narrow21_2`, drawn by `flow/picture.tcl`: spare
-groups green, clock cells red.
+| Edge bench, 8 cases; the link-down cases failing without `eco/rtl21_link_down.patch`, the three earlier ones on release 2.0 | 8 of 8 pass; 3 fail without the patch, 3 on release 2.0 | `ci34` (4569868) | closed at RTL |
+| Patched bench, coverage, mutants | 18 of 18; 99.57% lines, 98.81% branches; 29 of 30 (control 20 of 20), survivor the status-copy gate, killed by `make sim-snapshot-hold` | `bench21_2` (4569868) | closed at RTL |
+| SRAM clock pins, chain hookup, global route of `narrow21_2`'s placed database | far lclk read clocks 34 to 48 ps ahead of the mean; lclk skew at the lead 60.8 ps; rxclk registers up to 354.9 ps | `cts21_6` (58c426f) | measured before the final database |
+| Clock trees with SRAM pins, final database of the single-buffer hookup | FAIL: 9 of 12, lclk skew 91.7 ps at SS | `narrow21_2` (4712c2d) | replaced by the chain hookup |
+| Routed database after the flow's ECO stage | 0 router markers; setup +3.4 ps, hold +5.1 ps (flow's report); lclk skew at the SRAM lead 57.6 ps, rxclk 42.0 ps, latest sink 343.9 ps at SS | `narrow21_3` (58c426f) | measured, flow's report |
+| Final database, own checks, sign-off | not reached: the run was stopped in the last ECO stage when the session landed | `narrow21_3` (58c426f) | open |
 
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
@@ -368,7 +371,7 @@ endpoint's slack to the routed block's under the project's own constraints
 and `make bench` the bench alone.
 
 Release 1.1 is built by `make eco-signoff` at its own commit, 8c77075. At
-later commits `build/eco/src` also takes `eco/rtl21.patch`, so these targets
+later commits `build/eco/src` also takes release 2.1's patches, so these targets
 would lay out release 2.1's repairs as an ECO on release 1.0's database,
 which no release uses; they stay in the tree outside CI. At commit 8c77075,
 `make eco-signoff` builds release 1.0's final
@@ -391,8 +394,8 @@ of `make ci`.
 
 Release 2.1 is built by `make narrow-signoff`. It runs release 1.0's stages
 with `FLOW_DERIVATIVE=narrow` into `build/narrow/flow`, from the fresh
-synthesis of the patched RTL (`rtl/` with `eco/rtl.patch` and
-`eco/rtl21.patch`) to GDS with the last ECO stage `5_4_eco` before
+synthesis of the patched RTL (`rtl/` with `eco/rtl.patch`,
+`eco/rtl21.patch` and `eco/rtl21_link_down.patch`) to GDS with the last ECO stage `5_4_eco` before
 the fill, then the whole sign-off of
 `signoff/cxl_arbmux_narrow.toml` with `--record` and the own scripts and
 views on that database (`build/narrow/views`), with the usage map of the
@@ -400,9 +403,11 @@ placed database (`make narrow-congestion`) and the floorplan check with its
 wider copy (`make narrow-check-floorplan narrow-check-floorplan-fail`).
 `make narrow-place` and the other `narrow-` targets stop at one stage.
 `make edge-bench` runs the derivative's extra bench, `make edge-bench-fail`
-its failing designs of releases 1.0 and 1.1, and `make edge-bench-v20-fail`
-release 2.0's RTL, where the three cases of the repairs must fail; all three
-are part of `make ci`. `make sim-snapshot-hold`, one of the own checks in
+its failing designs of releases 1.0 and 1.1, `make edge-bench-v20-fail`
+release 2.0's RTL, where the three cases of the first repairs must fail, and
+`make edge-bench-v21-fail` release 2.1's RTL without
+`eco/rtl21_link_down.patch`, where the three link-down cases must fail; all
+four are part of `make ci`. `make sim-snapshot-hold`, one of the own checks in
 `make ci`, holds the APB status snapshot around each load of `status_copy`
 inside the design, and its copy with the status-copy gate held open must
 fail.
@@ -441,7 +446,7 @@ gate by gate, and fails on a change list with no register in it.
 | `constraints/` | SDC for func, shift and capture |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
 | `signoff/` | The sign-off configurations of release 1.0, release 1.1 and the narrow derivative, the locked limits and the pending list |
-| `eco/` | The RTL and testbench patches of release 1.1, release 2.1's RTL repairs (`eco/rtl21.patch`), and release 1.1's ECO stage on release 1.0's database |
+| `eco/` | The RTL and testbench patches of release 1.1, release 2.1's RTL repairs (`eco/rtl21.patch`, `eco/rtl21_link_down.patch`), and release 1.1's ECO stage on release 1.0's database |
 | `scripts/`, `tests/` | Own simulations and checks, and their inputs; `tests/edge/` holds the derivative's extra bench |
 | `doc/` | The specification and the other documents |
 | `runs/` | The run table, run records and layout pictures |
