@@ -56,6 +56,16 @@ Setup at SS went from +18.5 ps in ``narrow21_2`` to +0.5 ps at the clock-tree
 stage. The paths were not read in this session. After the ECO stage setup is
 +3.4 ps with no failing endpoint.
 
+The chain hookup corrects each chain in up to three rounds, and the changes
+of the last round are not measured again before the pad rule runs. In this
+run the rounds ended after the second, with no change in it. One rxclk write
+clock (``u_slice7``) stayed 37.7 ps later than its aim at the SRAM hookup,
+because a chain can only lose the buffers added near the pin.
+
+The routed database after the flow's ECO stage is drawn in
+``runs/layout_narrow21_eco.png`` (``flow/picture.tcl`` on ``5_3_eco.odb``,
+clock cells red, spare groups green).
+
 Not run: the last ECO stage's route to its end, the finishing stage, the
 sign-off, and every own check and view on a final database.
 

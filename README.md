@@ -212,12 +212,22 @@ beginning of a working window.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
-| Edge bench, 8 cases; the link-down cases failing without `eco/rtl21_link_down.patch`, the three earlier ones on release 2.0 | 8 of 8 pass; 3 fail without the patch, 3 on release 2.0 | `ci34` (4569868) | closed at RTL |
+| Edge bench, 8 cases; the link-down cases failing without `eco/rtl21_link_down.patch`, the three earlier ones on release 2.0 | 8 of 8 pass; 3 fail without the patch, 3 on release 2.0 | `bench21_2` (CI dry run `ci34`, 4569868) | closed at RTL |
 | Patched bench, coverage, mutants | 18 of 18; 99.57% lines, 98.81% branches; 29 of 30 (control 20 of 20), survivor the status-copy gate, killed by `make sim-snapshot-hold` | `bench21_2` (4569868) | closed at RTL |
 | SRAM clock pins, chain hookup, global route of `narrow21_2`'s placed database | far lclk read clocks 34 to 48 ps ahead of the mean; lclk skew at the lead 60.8 ps; rxclk registers up to 354.9 ps | `cts21_6` (58c426f) | measured before the final database |
 | Clock trees with SRAM pins, final database of the single-buffer hookup | FAIL: 9 of 12, lclk skew 91.7 ps at SS | `narrow21_2` (4712c2d) | replaced by the chain hookup |
 | Routed database after the flow's ECO stage | 0 router markers; setup +3.4 ps, hold +5.1 ps (flow's report); lclk skew at the SRAM lead 57.6 ps, rxclk 42.0 ps, latest sink 343.9 ps at SS | `narrow21_3` (58c426f) | measured, flow's report |
 | Final database, own checks, sign-off | not reached: the run was stopped in the last ECO stage when the session landed | `narrow21_3` (58c426f) | open |
+| Setup and hold in func, shift and capture at SS, TT and FF, with extracted parasitics and OCV | not measured on a final database | `narrow21_3` (58c426f) | open |
+| Clock insertion at most 350 ps and skew at most 80 ps, SRAM pins included (`make check-clock-tree`) | not run on a final database; latest lclk register 352.1 ps at the global route, 329.4 ps after the flow's ECO stage | `narrow21_3` (58c426f) | open, row in `signoff/pending` |
+| Crossings, with the new Gray pointer `write_flit_gray` | not run (needs the final netlist) | none | open |
+| DRC, LVS, IR drop, power, equivalence, gate simulation, scan shift, views | not run on release 2.1's new RTL | none | open |
+
+![release 2.1 routed layout](runs/layout_narrow21_eco.png)
+
+The routed database of run `narrow21_3` after the flow's ECO stage
+(`5_3_eco.odb`), drawn by `flow/picture.tcl`: spare groups green, clock
+cells red.
 
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
