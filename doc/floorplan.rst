@@ -797,7 +797,9 @@ after global routing, and the final database of run ``narrow21_2`` put the
 three far read clocks 88 to 102 ps ahead of the register mean, an lclk skew
 at the lead of 91.7 ps at SS. With the chains the same placed database gives
 34 to 48 ps ahead of the mean and 60.8 ps after global routing (run
-``cts21_6``).
+``cts21_6``). On the final database of run ``narrow21_4`` the lclk skew at the
+lead is 57.3 ps and the rxclk skew 42.0 ps at SS, with the latest sink at
+343.9 ps, and ``make check-clock-tree`` passes every tree.
 
 The buffers on the pad nets slow the pad chain, so the last pad is taken off
 while the rxclk mean of ``scan_clk`` at SS runs more than 15 ps past the lclk

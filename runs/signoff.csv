@@ -37,16 +37,16 @@ cxl_arbmux_narrow,bench_rx_gbps,64
 cxl_arbmux_narrow,bench_rx_latency_max,5
 cxl_arbmux_narrow,bench_tx_gbps,64
 cxl_arbmux_narrow,bench_tx_latency_max,4
-cxl_arbmux_narrow,cell_area_um2,10113.1
+cxl_arbmux_narrow,cell_area_um2,10091.7
 cxl_arbmux_narrow,core_area_um2,33619.6
 cxl_arbmux_narrow,die_area_um2,35265.6
-cxl_arbmux_narrow,excepted_endpoints,876
+cxl_arbmux_narrow,excepted_endpoints,896
 cxl_arbmux_narrow,exceptions,22
-cxl_arbmux_narrow,hold_slack_ns,0.004981
+cxl_arbmux_narrow,hold_slack_ns,0.004686
 cxl_arbmux_narrow,max_delays_ns,6
 cxl_arbmux_narrow,period_ns,1
-cxl_arbmux_narrow,power_mw,158.379
-cxl_arbmux_narrow,setup_slack_ns,0.012908
-cxl_arbmux_narrow,synth_cells,45189
-cxl_arbmux_narrow,timed_endpoints,78496
-cxl_arbmux_narrow,wire_length_um,768852
+cxl_arbmux_narrow,power_mw,158.527
+cxl_arbmux_narrow,setup_slack_ns,0.03372
+cxl_arbmux_narrow,synth_cells,45419
+cxl_arbmux_narrow,timed_endpoints,78610
+cxl_arbmux_narrow,wire_length_um,772754

@@ -18,8 +18,10 @@ buffers and the clock-port buffers among them.
 
 **Status: release 1.0 is signed off. Release 1.1 is open on one tool item.
 Release 2.0 has no sign-off from one run and carries functional faults,
-which release 2.1 repairs. Release 2.1 passes its function checks on the RTL;
-its layout and sign-off are open.** For
+which release 2.1 repairs. Release 2.1 gave SIGNOFF PASS in one `make
+narrow-signoff` from a clean checkout (run `narrow21_4`), but that target
+ended with exit status 2, because the own views check failed on one output
+port by 0.02 ps.** For
 release 1.0, one `make signoff` on commit 8a712dd (run
 `signoff_4`) gave **SIGNOFF PASS** on the final database in func, shift and
 capture at SS, TT and FF: 28 checks pass, and frozen, antenna (the kit has no
@@ -39,9 +41,13 @@ for it. `signoff/pending` holds no row of release 1.0. The RTL of release
 1.0 is frozen as of commit 0fdf3a9. Release 2.0, the narrow derivative
 `cxl_arbmux_narrow` at commit ce1de9f, gave SIGNOFF PASS in run `narrow20_3`,
 which was made in two steps, so it is not signed off, and its RTL has the
-faults that release 2.1 repairs (section Release 2.1). Release 2.1 is not
-signed off: no `make narrow-signoff` from a clean checkout of its RTL has yet
-reached a verdict.
+faults that release 2.1 repairs (section Release 2.1). For release 2.1, one
+`make narrow-signoff` from a clean checkout of commit 55abf79 (run
+`narrow21_4`) gave **SIGNOFF PASS** on the final database in func, shift and
+capture at SS, TT and FF, 27 checks passing, and the project's clock-tree
+check passed all 12 trees with the SRAM clock pins counted. The same target
+failed the own views check (section Release 2.1), so release 2.1's hand-off
+views are open.
 
 ![release 1.1 layout](runs/layout_eco.png)
 
@@ -153,7 +159,7 @@ makes the replay timer expire in a flit-decision cycle, or matches a status in
 the cycle in which a replay ends; the surviving mutant of release 1.0
 survives again (`bench11_1`).
 
-## Release 2.1 (cxl_arbmux_narrow with RTL repairs, sign-off open)
+## Release 2.1 (cxl_arbmux_narrow with RTL repairs, SIGNOFF PASS in run narrow21_4, views open)
 
 Release 2.1 is the narrow derivative of release 2.0 with functional faults of
 its RTL repaired in `eco/rtl21.patch` and `eco/rtl21_link_down.patch`, which
@@ -195,39 +201,43 @@ at 91.7 ps at SS on the final database of `narrow21_2`. On that run's placed
 database the chains give an lclk skew at the lead of 60.8 ps after global
 routing (run `cts21_6`).
 
-Open: the layout and sign-off of release 2.1. Its `make narrow-signoff` from
-a clean checkout of commit 58c426f (run `narrow21_3`, 14 flow threads)
-routed the design with 0 router markers, and after the flow's ECO stage the
-flow's report gives setup +3.4 ps and hold +5.1 ps at the extracted wires,
-and with the SRAM pins at their lead an lclk skew of 57.6 ps and an rxclk
-skew of 42.0 ps at SS, the latest sink at 343.9 ps.
-The run was still routing the last ECO stage when the session had to land,
-so it has no final database (`runs/narrow21_3.rst`).
-The session had to land before the sign-off could finish, so release 2.1 has
-no SIGNOFF verdict, and the SRAM clock pins stay in `signoff/pending`
-(`check-clock-tree:cxl_arbmux_narrow:sram-pins`) until the check passes on a
-final database of one release run. The whole run needs about five and a half hours on
-this machine at 14 threads, sign-off included, so it has to start at the
-beginning of a working window.
+Release 2.1 was laid out and signed off in one `make narrow-signoff` from a
+fresh clone of commit 55abf79 with an empty build folder and an empty `HOME`
+(run `narrow21_4`, 14 flow threads, about 5.6 hours). Its design,
+constraints, flow and sign-off configuration are those of commit 58c426f,
+and its stage reports repeat those of run `narrow21_3`, which was stopped in
+the last ECO stage. signoff 1.6d gave SIGNOFF PASS with 27 checks passing;
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge,
+and the lock comparison, which needs the lock folder beside the checkout,
+passed 3 of 3 in the working tree on the same `signoff/` files. The run
+wrote its figures to `runs/signoff.csv`. Every own check on the same final
+database and netlist passed, and each failing copy failed, except the views
+check (`make views-check`). Its SS model gives `apb_pslverr` a setup slack
+2.02 ps larger than the block's, where the check allows 2.0 ps, the
+model's omission of the wire from the port buffer to the pin. That port net
+is below the 700 ohm at which the last ECO stage moves an output buffer to
+its pin. `make narrow-signoff` therefore ended with exit status 2, and the
+views of release 2.1 are not handed over as checked.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
-| Edge bench, 8 cases; the link-down cases failing without `eco/rtl21_link_down.patch`, the three earlier ones on release 2.0 | 8 of 8 pass; 3 fail without the patch, 3 on release 2.0 | `bench21_2` (CI dry run `ci34`, 4569868) | closed at RTL |
-| Patched bench, coverage, mutants | 18 of 18; 99.57% lines, 98.81% branches; 29 of 30 (control 20 of 20), survivor the status-copy gate, killed by `make sim-snapshot-hold` | `bench21_2` (4569868) | closed at RTL |
-| SRAM clock pins, chain hookup, global route of `narrow21_2`'s placed database | far lclk read clocks 34 to 48 ps ahead of the mean; lclk skew at the lead 60.8 ps; rxclk registers up to 354.9 ps | `cts21_6` (58c426f) | measured before the final database |
-| Clock trees with SRAM pins, final database of the single-buffer hookup | FAIL: 9 of 12, lclk skew 91.7 ps at SS | `narrow21_2` (4712c2d) | replaced by the chain hookup |
-| Routed database after the flow's ECO stage | 0 router markers; setup +3.4 ps, hold +5.1 ps (flow's report); lclk skew at the SRAM lead 57.6 ps, rxclk 42.0 ps, latest sink 343.9 ps at SS | `narrow21_3` (58c426f) | measured, flow's report |
-| Final database, own checks, sign-off | not reached: the run was stopped in the last ECO stage when the session landed | `narrow21_3` (58c426f) | open |
-| Setup and hold in func, shift and capture at SS, TT and FF, with extracted parasitics and OCV | not measured on a final database | `narrow21_3` (58c426f) | open |
-| Clock insertion at most 350 ps and skew at most 80 ps, SRAM pins included (`make check-clock-tree`) | not run on a final database; latest lclk register 352.1 ps at the global route, 329.4 ps after the flow's ECO stage | `narrow21_3` (58c426f) | open, row in `signoff/pending` |
-| Crossings, with the new Gray pointer `write_flit_gray` | not run (needs the final netlist) | none | open |
-| DRC, LVS, IR drop, power, equivalence, gate simulation, scan shift, views | not run on release 2.1's new RTL | none | open |
+| Edge bench, 8 cases; the link-down cases failing without `eco/rtl21_link_down.patch`, the three earlier ones on release 2.0 | 8 of 8 pass; 3 fail without the patch, 3 on release 2.0 | `bench21_2` (CI dry run `ci34`, 4569868), again in `narrow21_4` | closed |
+| Patched bench, coverage, mutants | 18 of 18; 99.57% lines, 98.81% branches (sign-off: 99.3% and 98.5% by the design's own bench alone); 29 of 30 (control 20 of 20), survivor the status-copy gate, killed by `make sim-snapshot-hold` | `bench21_2` (4569868), `narrow21_4` (55abf79) | closed |
+| Setup and hold in func, shift and capture at SS, TT and FF, extracted parasitics and OCV | worst setup +33.7 ps (func and capture, SS), worst hold +4.7 ps (FF) | `narrow21_4` (55abf79) | PASS |
+| Clock insertion at most 350 ps and skew at most 80 ps, SRAM pins included (`make check-clock-tree`) | 12 of 12 trees; lclk skew at the SRAM lead 57.3 ps, rxclk 42.0 ps at SS; latest sink 343.9 ps (rxclk) | `narrow21_4` (55abf79) | PASS |
+| Crossings, with the new Gray pointer `write_flit_gray` | 14 of 14 | `narrow21_4` (55abf79) | PASS |
+| DRC, LVS, IR drop, power, equivalence, gate simulation | 3, 7, 2, 5, 6 and 24 items, all passing; 158.5 mW | `narrow21_4` (55abf79) | PASS |
+| Routing, cells, utilization | 0 router markers; 63,947 cells, 69.6% | `narrow21_4` (55abf79) | PASS |
+| Own checks: floorplan, SLVT share, scan shift, clock controllers in gate simulation with SS delays, edge bench copies | each passes, each failing copy fails | `narrow21_4` (55abf79) | PASS |
+| Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps | `narrow21_4` (55abf79) | open |
+| `make narrow-signoff` exit status | 2 (the views check) | `narrow21_4` (55abf79) | open |
 
-![release 2.1 routed layout](runs/layout_narrow21_eco.png)
+![release 2.1 layout](runs/layout_narrow.png)
 
-The routed database of run `narrow21_3` after the flow's ECO stage
-(`5_3_eco.odb`), drawn by `flow/picture.tcl`: spare groups green, clock
-cells red.
+The final database of run `narrow21_4`, drawn by `flow/picture.tcl` in `make
+narrow-signoff`: spare groups green, clock cells red. The usage map of the
+placed database's global route is `runs/congestion_narrow_placed.png` (no
+congested gcell), and the placed picture `runs/layout_narrow_placed.png`.
 
 The layout flow is release 2.0's with `flow/sram_clocks.tcl` added, built by
 `make narrow-signoff` (section Use).
@@ -245,12 +255,12 @@ repairs hold, slew, far clock pins and resistive port nets, and routes only
 the changed nets again. The floorplan document derives the outline, bands, macro
 places, channels, pin spacing, grid and spares (section "Narrow derivative").
 
-![release 2.0 layout](runs/layout_narrow.png)
+![release 2.0 layout](runs/layout_narrow20.png)
 
 The final database of run `narrow20_3`, drawn by `flow/picture.tcl`: spare
 groups green, clock cells red. The usage map of the placed database's global
-route is `runs/congestion_narrow_placed.png` (no overflow), and the placed
-picture `runs/layout_narrow_placed.png`.
+route is `runs/congestion_narrow20_placed.png` (no overflow), and the placed
+picture `runs/layout_narrow20_placed.png`.
 
 Figures of release 2.0 from run `narrow20_3` (a clean clone built through the
 flow's ECO at commit 3bba087, then `make narrow-signoff` at commit ce1de9f,
