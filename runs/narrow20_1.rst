@@ -25,7 +25,7 @@ placement, and its figures are the ones below.
    delta HPWL                   16 %
 
 Global placement ran at a target density of 0.75. The placed database routed
-globally without overflow (``runs/congestion_narrow20_placed.png``, 188 of
+globally without overflow (the usage map committed at 1db7d60, 188 of
 107,532 gcells at 95% of their capacity or more, all over the CRC trees in the
 central strip). The floorplan check passed, with the farthest cell 22.8 um
 from a spare group.

@@ -3,7 +3,7 @@ narrow21_4
 
 Release run of release 2.1: a fresh clone of commit 55abf79 with ``build``
 linked to an empty folder and an empty ``HOME``, one ``make
-narrow-signoff``, 14 flow threads (flow/narrow.mk). Its design, constraints,
+narrow-signoff`` started at 23:44, 14 flow threads (flow/narrow.mk). Its design, constraints,
 flow scripts and sign-off configuration are those of commit 58c426f, which
 run ``narrow21_3`` built. The later commits change only documents, run
 records, the README and ``signoff/pending``. Every stage report up to the
@@ -135,8 +135,11 @@ port buffer to the pin, which the check allows for with 2.0 ps. Run
 port net, below the 700 ohm from which the last ECO stage moves an output
 buffer to its pin, so this is a known weakness that has now failed. The
 views of release 2.1 stay open until a layout brings that buffer to its pin
-and one ``make narrow-signoff`` ends with exit status 0.
+and one ``make narrow-signoff`` ends with exit status 0. The miss stands in
+``signoff/pending`` as ``check-views:cxl_arbmux_narrow:apb_pslverr``.
 
 Stage times at 14 threads: synthesis to the tree stage 48 minutes, global
 route 17, detailed route 74, the flow's ECO stage with its complete reroute
-74, the last ECO stage 40, finishing and GDS 10, sign-off 64 minutes.
+74, the last ECO stage 44, finishing, GDS and mode reports 12, sign-off 64
+minutes. The own checks and the views ran beside and after the sign-off, and
+the target ended at 05:44, 6.0 hours after it started.

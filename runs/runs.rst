@@ -522,7 +522,7 @@ routing.
      - 0 markers
      - 63,925 cells, utilization 69.6%
    * - :doc:`narrow21_4`
-     - release run of release 2.1 from a clean checkout of 55abf79 (the design and flow of 58c426f): SIGNOFF PASS, 27 checks; clock-tree check 12 of 12 with the SRAM pins, lclk skew at the lead 57.3 ps
+     - release run of release 2.1 from a clean checkout of 55abf79 (the design and flow of 58c426f): SIGNOFF PASS, 27 checks; clock-tree check 12 of 12 with the SRAM pins, lclk skew at the lead 57.3 ps; views check FAIL on apb_pslverr (2.02 ps against 2.0), so the target ended with exit status 2
      - +33.7 ps
      - 0.0 ps
      - +4.7 ps

@@ -201,9 +201,9 @@ at 91.7 ps at SS on the final database of `narrow21_2`. On that run's placed
 database the chains give an lclk skew at the lead of 60.8 ps after global
 routing (run `cts21_6`).
 
-Release 2.1 was laid out and signed off in one `make narrow-signoff` from a
-fresh clone of commit 55abf79 with an empty build folder and an empty `HOME`
-(run `narrow21_4`, 14 flow threads, about 5.6 hours). Its design,
+Release 2.1 was laid out and given SIGNOFF PASS in one `make
+narrow-signoff` from a fresh clone of commit 55abf79 with an empty build
+folder and an empty `HOME` (run `narrow21_4`, 14 flow threads, 6.0 hours). Its design,
 constraints, flow and sign-off configuration are those of commit 58c426f,
 and its stage reports repeat those of run `narrow21_3`, which was stopped in
 the last ECO stage. signoff 1.6d gave SIGNOFF PASS with 27 checks passing;
@@ -217,7 +217,8 @@ check (`make views-check`). Its SS model gives `apb_pslverr` a setup slack
 model's omission of the wire from the port buffer to the pin. That port net
 is below the 700 ohm at which the last ECO stage moves an output buffer to
 its pin. `make narrow-signoff` therefore ended with exit status 2, and the
-views of release 2.1 are not handed over as checked.
+views of release 2.1 are not handed over as checked. The miss stands in
+`signoff/pending` (`check-views:cxl_arbmux_narrow:apb_pslverr`).
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
@@ -229,7 +230,7 @@ views of release 2.1 are not handed over as checked.
 | DRC, LVS, IR drop, power, equivalence, gate simulation | 3, 7, 2, 5, 6 and 24 items, all passing; 158.5 mW | `narrow21_4` (55abf79) | PASS |
 | Routing, cells, utilization | 0 router markers; 63,947 cells, 69.6% | `narrow21_4` (55abf79) | PASS |
 | Own checks: floorplan, SLVT share, scan shift, clock controllers in gate simulation with SS delays, edge bench copies | each passes, each failing copy fails | `narrow21_4` (55abf79) | PASS |
-| Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps | `narrow21_4` (55abf79) | open |
+| Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps | `narrow21_4` (55abf79) | open, row in `signoff/pending` |
 | `make narrow-signoff` exit status | 2 (the views check) | `narrow21_4` (55abf79) | open |
 
 ![release 2.1 layout](runs/layout_narrow.png)
@@ -260,7 +261,7 @@ places, channels, pin spacing, grid and spares (section "Narrow derivative").
 The final database of run `narrow20_3`, drawn by `flow/picture.tcl`: spare
 groups green, clock cells red. The usage map of the placed database's global
 route is `runs/congestion_narrow20_placed.png` (no overflow), and the placed
-picture `runs/layout_narrow20_placed.png`.
+picture `runs/layout_narrow20_placed.png`, both from run `narrow20_2`.
 
 Figures of release 2.0 from run `narrow20_3` (a clean clone built through the
 flow's ECO at commit 3bba087, then `make narrow-signoff` at commit ce1de9f,
