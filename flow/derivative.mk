@@ -35,8 +35,9 @@ narrow-check-floorplan-fail: $(ECO_DIR)/design.json
 	grep "die width is 237\.[0-9]* um, above 235.9 um" build/narrow/wide/check.log
 
 # the derivative from a clean checkout: every stage to GDS, then its whole
-# sign-off with the own scripts beside it; each step runs even when an
-# earlier check fails, and the target fails if any did
+# sign-off with the own scripts beside it, and the hand-off views with their
+# checks beside both; each step runs even when an earlier check fails, and
+# the target fails if any did
 narrow-signoff: $(ECO_DIR)/design.json
 	$(NARROW) gds
 	$(MAKE) narrow-picture
@@ -44,6 +45,11 @@ narrow-signoff: $(ECO_DIR)/design.json
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(NARROW_CONFIG) --out $(SIGNOFF_DIR)/narrow -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/narrow.log 2>&1 & run=$$!; \
+	{ bad=0; \
+	$(MAKE) -j 2 views $(NARROW_VIEWS) || bad=1; \
+	$(MAKE) views-check views-check-fail $(NARROW_VIEWS) || bad=1; \
+	$(MAKE) views-sdc-check views-sdc-check-fail $(NARROW_VIEWS) || bad=1; \
+	exit $$bad; } > $(SIGNOFF_DIR)/narrow_views.log 2>&1 & views=$$!; \
 	$(MAKE) narrow-congestion || status=1; \
 	$(MAKE) narrow-check-floorplan || status=1; \
 	$(NARROW) check-clock-tree check-clock-tree-fail CLOCK_TREE_DB=$(NARROW_FLOW)/6_final.odb || status=1; \
@@ -55,9 +61,8 @@ narrow-signoff: $(ECO_DIR)/design.json
 	$(MAKE) sim-occ-netlist-sdf sim-occ-netlist-sdf-fail NETLIST=$(NARROW_FLOW)/6_final.v || status=1; \
 	$(MAKE) own-checks own-checks-fail || status=1; \
 	$(MAKE) edge-bench-fail edge-bench-v20-fail edge-bench-v21-fail || status=1; \
-	$(MAKE) -j 2 views $(NARROW_VIEWS) || status=1; \
-	$(MAKE) views-check views-check-fail $(NARROW_VIEWS) || status=1; \
-	$(MAKE) views-sdc-check views-sdc-check-fail $(NARROW_VIEWS) || status=1; \
+	wait $$views || { status=1; echo "narrow-signoff: the views or their checks FAILED"; }; \
+	cat $(SIGNOFF_DIR)/narrow_views.log; \
 	wait $$run || status=1; \
 	tail -n 80 $(SIGNOFF_DIR)/narrow.log; \
 	exit $$status

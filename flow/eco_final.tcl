@@ -40,7 +40,113 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M5-$::env(FLOW_MAX_LAYER)
+# A macro at the west or east core edge leaves no row between itself and the
+# die edge, so the buffer of an output pin in front of it stays beyond the
+# macro's end, and the port net runs along the edge in the strip between die
+# edge and macro. Under the edge's pin layers that run can only be on M3
+# (36 ohm/um), which the block's timing model leaves out: apb_pslverr, in
+# front of the west replay SRAM, had 387 ohm of M3 there and read 2.02 ps more
+# setup slack in the model than in the block at SS (narrow21_4). The routing
+# layers under the lowest pin layer are obstructed in such a strip, so these
+# nets leave their pins upwards and run on M5 (19 ohm/um). Every net with a
+# guide on those layers in the strip is routed again.
+set die [$block getDieArea]
+set core_box [$block getCoreArea]
+set strip_nets {}
+set min_level [[[ord::get_db_tech] findLayer $::env(FLOW_MIN_LAYER)] getRoutingLevel]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
+    foreach side {west east south north} {
+        switch $side {
+            west {set room [expr {[$box xMin] - $halo - [$core_box xMin]}]}
+            east {set room [expr {[$core_box xMax] - [$box xMax] - $halo}]}
+            south {set room [expr {[$box yMin] - $halo - [$core_box yMin]}]}
+            north {set room [expr {[$core_box yMax] - [$box yMax] - $halo}]}
+        }
+        if {$room >= $dbu} {
+            continue
+        }
+        # the pins on the die edge in front of the macro
+        set outputs 0
+        set pin_level 99
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set pin [$bpin getBBox]
+                switch $side {
+                    west {set facing [expr {[$pin xMin] == [$die xMin] && [$pin yMax] > [$box yMin] && [$pin yMin] < [$box yMax]}]}
+                    east {set facing [expr {[$pin xMax] == [$die xMax] && [$pin yMax] > [$box yMin] && [$pin yMin] < [$box yMax]}]}
+                    south {set facing [expr {[$pin yMin] == [$die yMin] && [$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax]}]}
+                    north {set facing [expr {[$pin yMax] == [$die yMax] && [$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax]}]}
+                }
+                if {!$facing} {
+                    continue
+                }
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    incr outputs
+                }
+                foreach shape [$bpin getBoxes] {
+                    set pin_level [expr {min($pin_level, [[$shape getTechLayer] getRoutingLevel])}]
+                }
+            }
+        }
+        if {$outputs == 0} {
+            continue
+        }
+        if {$side eq "south" || $side eq "north"} {
+            error "eco: [$inst getName] leaves no row at the $side core edge, with $outputs output pins in front of it"
+        }
+        if {$side eq "west"} {
+            set strip [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+        } else {
+            set strip [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+        }
+        lassign $strip x1 y1 x2 y2
+        set layers {}
+        for {set level $min_level} {$level < $pin_level} {incr level} {
+            set layer [[ord::get_db_tech] findRoutingLayer $level]
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+            lappend layers [$layer getName]
+        }
+        set found 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            foreach guide [$net getGuides] {
+                set g [$guide getBox]
+                if {[lsearch -exact $layers [[$guide getLayer] getName]] >= 0
+                    && [$g xMin] < $x2 && [$g xMax] > $x1 && [$g yMin] < $y2 && [$g yMax] > $y1} {
+                    dict set strip_nets [$net getName] 1
+                    incr found
+                    break
+                }
+            }
+        }
+        puts [format "eco: %s strip of %s, %.2f x %.2f um, %d output pins: %s obstructed, %d nets to route again" \
+            $side [$inst getName] [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] $outputs $layers $found]
+    }
+}
+
 global_route -start_incremental
+
+# the strip nets are marked for the incremental global route by taking one
+# of their pins off and on again
+dict for {name unused} $strip_nets {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]]} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    } else {
+        set bterm [lindex [$net getBTerms] 0]
+        $bterm disconnect
+        $bterm connect $net
+    }
+}
 
 # Register clock pins with a slew above the limit at SS lie far from their
 # leaf buffer. They get a buffer of their own at their centre, fed from the
@@ -183,10 +289,10 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# new and resized cells, the nets on their pins, and the nets that kept
-# cells left or joined
+# new and resized cells, the nets on their pins, the nets that kept
+# cells left or joined, and the strip nets
 set changed {}
-set changed_nets {}
+set changed_nets $strip_nets
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
