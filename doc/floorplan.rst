@@ -852,8 +852,9 @@ Last repairs
 
 The derivative adds one stage, ``5_4_eco`` (``flow/eco_final.tcl``), after
 the flow's ECO. It reads the routed database of ``5_3_eco`` with its
-extracted parasitics and makes four kinds of change, each found in the
-sign-off of run ``narrow20_2``:
+extracted parasitics and makes five kinds of change, the first four found in
+the sign-off of run ``narrow20_2`` and the last in the views check of run
+``narrow21_4``:
 
 .. list-table::
    :header-rows: 1
@@ -886,6 +887,19 @@ sign-off of run ``narrow20_2``:
        2.3 ps more setup slack than the block
      - Buffers on port nets over 700 ohm (``flow/port_nets.py``) move to the
        free site nearest their pins
+   * - Port nets in front of a macro
+     - The replay SRAM ``u_bank0_slice0`` starts at the west core edge, so no
+       row lies between it and the 34 APB output pins in front of it, and
+       their buffers stay beyond the macro's end, 12 to 19 um from the pins.
+       ``apb_pslverr`` ran 387 ohm of M3 along the edge, and its model read
+       2.02 ps more setup slack than the block at SS, over the views check's
+       2.0 ps
+     - In a strip between the die edge and a macro that leaves less than
+       1 um of row at the west or east core edge, with an output pin in
+       front of it, the routing layers under the edge's lowest pin layer are
+       obstructed (M2 and M3 under the M4 and M6 pins), and every net with a
+       guide there is routed again, so these nets run on M5. The stage stops
+       with an error if such a macro stands at the south or north edge
 
 Every other cell is locked, and only the nets of the changed cells are routed
 again, by release 1.1's ECO route (``eco/eco_route.tcl``), with the kept wires
@@ -895,4 +909,11 @@ buffers, six hold buffers), moved 10 of the 11 output buffers to within 3.0
 to 13.3 um of their pins (``apb_prdata[27]`` found no free site nearer than
 its own), and routed 104 nets again with no router marker. The highest port
 net resistance fell from 997 to 695 ohm, and the flow's own reading after
-the stage is +6.1 ps setup and +5.0 ps hold, with no slew violation.
+the stage is +6.1 ps setup and +5.0 ps hold, with no slew violation. On
+release 2.1's ECO database (trial ``eco54_5``) the west strip is 2.27 by
+84.0 um, 15 nets are routed again with it, ``apb_pslverr`` falls from 491.6
+to 439.0 ohm, and the largest gap of the views check from 2.02 ps to 1.80
+ps at SS. Moving more buffers does not help these pins: with the buffers of
+all port nets over an Elmore delay of 3.5 ps moved (trial ``eco54_4``), the
+APB buffers found no nearer site, and north-edge nets whose buffers moved
+without reaching their pins were routed again at a higher resistance.

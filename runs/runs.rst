@@ -529,3 +529,19 @@ routing.
      - 0
      - 0 markers
      - 63,947 cells, utilization 69.6%
+   * - :doc:`eco54_4`
+     - trial of the last ECO stage on narrow21_4's ECO database with output buffers moved by the Elmore delay of their port nets (over 3.5 ps, 111 buffers), not kept: the APB buffers found no nearer site, views check FAIL on apb_pslverr (2.27 ps at SS), ll_io_rx_data[114] routed again at 843 ohm
+     - +33.5 ps (5_4_eco)
+     - 0.0 ps
+     - +4.8 ps (5_4_eco)
+     -
+     - 0 markers
+     - 63,947 cells, utilization 69.6%
+   * - :doc:`eco54_5`
+     - trial of the last ECO stage of 14edf12 on narrow21_4's ECO database: M2 and M3 obstructed in the west strip in front of the replay SRAM, 15 nets routed again; views check PASS, largest gap 1.80 ps (apb_pslverr, SS)
+     - +33.4 ps (5_4_eco)
+     - 0.0 ps
+     - +4.7 ps (5_4_eco)
+     -
+     - 0 markers
+     - 63,947 cells, utilization 69.6%

@@ -47,7 +47,10 @@ faults that release 2.1 repairs (section Release 2.1). For release 2.1, one
 capture at SS, TT and FF, 27 checks passing, and the project's clock-tree
 check passed all 12 trees with the SRAM clock pins counted. The same target
 failed the own views check (section Release 2.1), so release 2.1's hand-off
-views are open.
+views are open. The last ECO stage of commit 14edf12 mends that miss's cause,
+and on that run's ECO database the views check passes (trial `eco54_5`);
+the one `make narrow-signoff` of this flow from a clean checkout is still to
+be made.
 
 ![release 1.1 layout](runs/layout_eco.png)
 
@@ -214,11 +217,22 @@ wrote its figures to `runs/signoff.csv`. Every own check on the same final
 database and netlist passed, and each failing copy failed, except the views
 check (`make views-check`). Its SS model gives `apb_pslverr` a setup slack
 2.02 ps larger than the block's, where the check allows 2.0 ps, the
-model's omission of the wire from the port buffer to the pin. That port net
-is below the 700 ohm at which the last ECO stage moves an output buffer to
-its pin. `make narrow-signoff` therefore ended with exit status 2, and the
-views of release 2.1 are not handed over as checked. The miss stands in
-`signoff/pending` (`check-views:cxl_arbmux_narrow:apb_pslverr`).
+model's omission of the wire from the port buffer to the pin. `make
+narrow-signoff` therefore ended with exit status 2, and the views of release
+2.1 are not handed over as checked. The miss stands in `signoff/pending`
+(`check-views:cxl_arbmux_narrow:apb_pslverr`).
+
+The cause is in the floorplan: the 34 APB output pins face the replay SRAM
+`u_bank0_slice0`, which starts at the west core edge, so their buffers stay
+beyond the macro's end, 12 to 19 um from the pins, and `apb_pslverr` ran
+387 ohm of M3 along the edge. Moving more buffers does not reach these pins
+(trial `eco54_4`). From commit 14edf12 the last ECO stage obstructs M2 and
+M3 in that strip and routes the 15 nets with a guide there again, so they
+run on M5 (floorplan document, section "Last repairs"). On `narrow21_4`'s
+ECO database this gives `apb_pslverr` 439.0 ohm and the views check passes
+with 1.80 ps at SS, setup, hold and lclk skew unchanged within 0.1 ps (trial
+`eco54_5`). Release 2.1 is laid out again with this stage by one `make
+narrow-signoff` from a clean checkout; until that run, the views stay open.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
@@ -230,7 +244,7 @@ views of release 2.1 are not handed over as checked. The miss stands in
 | DRC, LVS, IR drop, power, equivalence, gate simulation | 3, 7, 2, 5, 6 and 24 items, all passing; 158.5 mW | `narrow21_4` (55abf79) | PASS |
 | Routing, cells, utilization | 0 router markers; 63,947 cells, 69.6% | `narrow21_4` (55abf79) | PASS |
 | Own checks: floorplan, SLVT share, scan shift, clock controllers in gate simulation with SS delays, edge bench copies | each passes, each failing copy fails | `narrow21_4` (55abf79) | PASS |
-| Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps | `narrow21_4` (55abf79) | open, row in `signoff/pending` |
+| Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps. With the last ECO stage of 14edf12 on that run's ECO database: PASS, largest gap 1.80 ps (`apb_pslverr`, SS) | `narrow21_4` (55abf79); `eco54_5` (14edf12) | open until one `make narrow-signoff` of 14edf12's flow, row in `signoff/pending` |
 | `make narrow-signoff` exit status | 2 (the views check) | `narrow21_4` (55abf79) | open |
 
 ![release 2.1 layout](runs/layout_narrow.png)
@@ -418,8 +432,9 @@ with `FLOW_DERIVATIVE=narrow` into `build/narrow/flow`, from the fresh
 synthesis of the patched RTL (`rtl/` with `eco/rtl.patch`,
 `eco/rtl21.patch` and `eco/rtl21_link_down.patch`) to GDS with the last ECO stage `5_4_eco` before
 the fill, then the whole sign-off of
-`signoff/cxl_arbmux_narrow.toml` with `--record` and the own scripts and
-views on that database (`build/narrow/views`), with the usage map of the
+`signoff/cxl_arbmux_narrow.toml` with `--record`, and beside it the own
+scripts and the views with their checks on that database
+(`build/narrow/views`, log in `build/signoff/narrow_views.log`), with the usage map of the
 placed database (`make narrow-congestion`) and the floorplan check with its
 wider copy (`make narrow-check-floorplan narrow-check-floorplan-fail`).
 `make narrow-place` and the other `narrow-` targets stop at one stage.
