@@ -57,3 +57,31 @@ rows lie, and the vias take a larger share. The largest gap of the views
 check fell from 2.02 ps to 1.80 ps at SS, 0.20 ps inside the tolerance.
 Setup, hold and the lclk skew after the stage are those of ``narrow21_4``
 within 0.1 ps.
+
+make narrow-signoff on the trial's build folder
+-----------------------------------------------
+
+Then ``make narrow-signoff`` ran in the same checkout (the files of commit
+14edf12) and build folder, 09:39 to 10:36 UTC. Every flow stage up to GDS
+was kept by its key, so the target ran the pictures, the whole sign-off
+with ``--record``, the own checks, and beside them the views and their
+checks. This is not a release run: the stages up to ``5_3_eco`` come from
+``narrow21_4``'s clean checkout by way of a copied build folder, and
+``runs/signoff.csv`` and the pictures it wrote were not kept.
+
+::
+
+   check_clock_tree: PASS, 12 of 12 trees within 80.0 ps skew and 350.0 ps insertion
+   PASS func SS lclk: insertion 252.0 to 329.5 ps, register mean 298.0 ps, skew 57.3 ps, 10128 registers and 16 SRAM pins from lclk
+   PASS func SS rxclk: insertion 273.0 to 343.9 ps, register mean 324.1 ps, skew 42.0 ps, 568 registers and 8 SRAM pins from rxclk
+   check_views: PASS
+   check_sdc_readback: PASS
+   figures: ... power_mw=158.53 period_ns=1 setup_slack_ns=0.033711 hold_slack_ns=0.004686 ...
+   SIGNOFF PASS cxl_arbmux_narrow: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   rc 0
+
+signoff 1.6d passed 27 checks in func, shift and capture at SS, TT and FF,
+with the figures of ``narrow21_4`` (setup +33.7 ps, hold +4.7 ps, 158.53
+mW). Each own check passed and each failing copy failed, and the target
+ended with exit status 0. With the views beside the sign-off, the part after
+GDS took 57 minutes, against 97 minutes in ``narrow21_4``.

@@ -538,7 +538,7 @@ routing.
      - 0 markers
      - 63,947 cells, utilization 69.6%
    * - :doc:`eco54_5`
-     - trial of the last ECO stage of 14edf12 on narrow21_4's ECO database: M2 and M3 obstructed in the west strip in front of the replay SRAM, 15 nets routed again; views check PASS, largest gap 1.80 ps (apb_pslverr, SS)
+     - trial of the last ECO stage of 14edf12 on narrow21_4's ECO database: M2 and M3 obstructed in the west strip in front of the replay SRAM, 15 nets routed again; views check PASS, largest gap 1.80 ps (apb_pslverr, SS); then make narrow-signoff on that build folder (stages up to 5_3_eco kept from narrow21_4): SIGNOFF PASS, 27 checks, exit status 0
      - +33.4 ps (5_4_eco)
      - 0.0 ps
      - +4.7 ps (5_4_eco)

@@ -231,8 +231,12 @@ M3 in that strip and routes the 15 nets with a guide there again, so they
 run on M5 (floorplan document, section "Last repairs"). On `narrow21_4`'s
 ECO database this gives `apb_pslverr` 439.0 ohm and the views check passes
 with 1.80 ps at SS, setup, hold and lclk skew unchanged within 0.1 ps (trial
-`eco54_5`). Release 2.1 is laid out again with this stage by one `make
-narrow-signoff` from a clean checkout; until that run, the views stay open.
+`eco54_5`). `make narrow-signoff` on that trial's build folder, with every
+stage up to the flow's ECO kept from `narrow21_4`, gave SIGNOFF PASS with
+the figures above and ended with exit status 0, the views and their checks
+running beside the sign-off. That is not a release run. Release 2.1 is laid
+out again with this stage by one `make narrow-signoff` from a clean checkout;
+until that run, the views stay open.
 
 | Target or figure | Measured on release 2.1 | Run (commit) | Status |
 |---|---|---|---|
