@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M5-$::env(FLOW_MAX_LAYER)
+
 # A macro at the west or east core edge leaves no row between itself and the
 # die edge, so the buffer of an output pin in front of it stays beyond the
 # macro's end, and the port net runs along the edge in the strip between die
@@ -49,7 +50,9 @@ set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock 
 # setup slack in the model than in the block at SS (narrow21_4). The routing
 # layers under the lowest pin layer are obstructed in such a strip, so these
 # nets leave their pins upwards and run on M5 (19 ohm/um). Every net with a
-# guide on those layers in the strip is routed again.
+# guide on those layers in the strip is routed again; a kept wire in the strip
+# without such a guide would be a router marker, which stops eco/eco_route.tcl.
+# The obstructions stay in the final database and DEF as routing blockages.
 set die [$block getDieArea]
 set core_box [$block getCoreArea]
 set strip_nets {}

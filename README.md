@@ -249,12 +249,15 @@ until that run, the views stay open.
 | Routing, cells, utilization | 0 router markers; 63,947 cells, 69.6% | `narrow21_4` (55abf79) | PASS |
 | Own checks: floorplan, SLVT share, scan shift, clock controllers in gate simulation with SS delays, edge bench copies | each passes, each failing copy fails | `narrow21_4` (55abf79) | PASS |
 | Views against the block (`make views-check`), tolerance 2.0 ps | FAIL: `apb_pslverr` setup slack 2.02 ps larger in the SS model; every other port within 2.0 ps. With the last ECO stage of 14edf12 on that run's ECO database: PASS, largest gap 1.80 ps (`apb_pslverr`, SS) | `narrow21_4` (55abf79); `eco54_5` (14edf12) | open until one `make narrow-signoff` of 14edf12's flow, row in `signoff/pending` |
-| `make narrow-signoff` exit status | 2 (the views check) | `narrow21_4` (55abf79) | open |
+| `make narrow-signoff` exit status | 2 (the views check); 0 on the trial's build folder with the stages up to the flow's ECO kept from `narrow21_4`, which is not a release run | `narrow21_4` (55abf79); `eco54_5` (14edf12) | open until one run from a clean checkout of 14edf12's flow |
 
 ![release 2.1 layout](runs/layout_narrow.png)
 
 The final database of run `narrow21_4`, drawn by `flow/picture.tcl` in `make
-narrow-signoff`: spare groups green, clock cells red. The usage map of the
+narrow-signoff`: spare groups green, clock cells red. The last ECO stage of
+commit 14edf12 changes only the routes of the 15 strip nets (trial
+`eco54_5`), whose picture was not kept; the release run of that flow
+replaces this one. The usage map of the
 placed database's global route is `runs/congestion_narrow_placed.png` (no
 congested gcell), and the placed picture `runs/layout_narrow_placed.png`.
 
